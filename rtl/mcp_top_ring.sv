@@ -1,0 +1,87 @@
+module mcp_top_ring
+  import mcp_pkg::*;
+(
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+  input  logic [7:0] in_data,
+  input  logic       in_valid,
+  output logic [7:0] out_data,
+  output logic       out_valid,
+
+  input  logic       clk,
+  output logic       mbist_start,
+  input  logic       mbist_done,
+  input  logic       mbist_pass,
+  input  logic [4:0] mbist_fail
+);
+
+  localparam logic [15:0] TOP_STATION_ID = 16'h4D00;
+
+  logic        reg_wr;
+  logic [7:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  logic [15:0] reg_rdata;
+  logic [15:0] mbist_ctrl;
+  logic [6:0]  status_sync;
+  logic        done_seen;
+
+  mcp_ring_station #(
+    .STATION (3'd0)
+  ) u_station (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .station   (3'd0),
+    .in_data   (in_data),
+    .in_valid  (in_valid),
+    .out_data  (out_data),
+    .out_valid (out_valid),
+    .reg_wr    (reg_wr),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  // registers
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      mbist_ctrl <= 16'd0;
+    else if (reg_wr && reg_addr == REG_MBIST_CTRL)
+      mbist_ctrl <= reg_wdata;
+  end
+
+  always_comb begin
+    case (reg_addr)
+      REG_STATION_ID:   reg_rdata = TOP_STATION_ID;
+      REG_MBIST_CTRL:   reg_rdata = mbist_ctrl;
+      REG_MBIST_STATUS: reg_rdata = {3'd0, status_sync[6:2], 6'd0, status_sync[1], done_seen};
+      default:          reg_rdata = 16'd0;
+    endcase
+  end
+
+  // crossings
+  mcp_sync #(
+    .W (1)
+  ) u_start_sync (
+    .clk (clk),
+    .d   (mbist_ctrl[0]),
+    .q   (mbist_start)
+  );
+
+  mcp_sync #(
+    .W (7)
+  ) u_status_sync (
+    .clk (ring_clk),
+    .d   ({mbist_fail, mbist_pass, mbist_done}),
+    .q   (status_sync)
+  );
+
+  // done is shown one ring cycle after its synchronizer, when pass and the fail flags,
+  // which settle no later than done, have crossed as well.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      done_seen <= 1'b0;
+    else
+      done_seen <= status_sync[0];
+  end
+
+endmodule
