@@ -1,0 +1,223 @@
+Arcadel-MCP design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second review worked the fixed plan through six
+further cases, and the protocol models added the cases marked "model". Every
+fix below is in the specification. Bench runs are named by their ``+test``
+value, and model runs by their ``make model`` or ``make model-replay`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write to line A posts at the far partition and B returns at about
+       cycle 9. The home agent then reads A. The RD to the open row leaves at
+       cycle 21 to 28 while the WR waits for its write-data turns until about
+       cycle 43, so the read returns the old line.
+     - high
+     - B only after the WR has issued (now: has reached the device, see M1).
+       Requests to one line keep their arrival order in the window.
+     - ``order``, message model (``messages_order``)
+   * - 2
+     - Write A (bank 3, row closed) precedes write B (bank 7, row open). B's
+       WR passes the check first, and a chiplet that pairs data and WRs in
+       order writes each line at the other's address. A reset or link drop
+       inside a line shifts every later line.
+     - high
+     - 32-line chiplet write buffer per pseudo-channel filled in order, buffer
+       index in the WR slot, data only into a free entry, buffer cleared by
+       the start-up sequence.
+     - device model in the bench with reordered WRs, ``core_reset``,
+       ``messages_wbuf``
+   * - 3
+     - The command register is 3 registers from ``d2d_tx_flit`` in the far
+       partition and 2 in the near one, so with one offset PC 0's read lands in
+       PC 1's slot. Separate reset synchronizers can release a partition one
+       cycle after the top.
+     - high
+     - One phase counter in the top, carried down the chains with a hop offset
+       from ``chan_id``. One reset synchronizer per domain in the top with a
+       matched release pipeline. Phase 0 at the first flit after link-up.
+     - ``latency`` and ``workload`` at all eight phases, near and far,
+       ``linkdrop``
+   * - 4
+     - Both chain ends hold an R beat in one cycle (1 in 16 at full load) or
+       ``axi_rready`` is low. The near partition's held beat is overwritten by
+       the next one from the far partition and its ID never completes. B has
+       the same fault.
+     - high
+     - Credited release from the slot trackers, a four-line response buffer
+       per side at the chain ends, forwarded traffic first.
+     - ``backpressure``, ``messages_events`` (random R and B back-pressure)
+   * - 5
+     - ``d2d_link_up`` falls, or an expected flit arrives without
+       ``d2d_rx_valid``. The slot tracker waits for ever and the ID's reads
+       stop.
+     - high
+     - A missing line completes with SLVERR and frees its slot. Nothing is
+       issued while the link is down, queued requests get SLVERR in arrival
+       order, and start-up runs at link-up.
+     - ``linkdrop``, ``messages_events``
+   * - 6
+     - A fifth ID-3 write with a partial strobe gets SLVERR while four ID-3
+       writes are outstanding, so its B overtakes them. AWLEN = 1 leaves a W
+       beat for the next write. ARLEN = 3 needs four beats with RLAST.
+     - high
+     - The error responder is a ninth destination in the ID tracker, drains W
+       to WLAST, returns ARLEN + 1 beats and has a credited input to the R and
+       B merge. An AW leaves the top only with its checked W.
+     - ``errors``, ``messages_order`` (bad requests on a shared ID)
+   * - 7
+     - A per-bank refresh to bank 12 arrives just before a core reset. The old
+       sequence sends PREA near cycle 66 and an ACT near cycle 84, while the
+       bank needs about 188 cycles of refresh.
+     - high
+     - Start-up waits out tRFCpb and write recovery, writes the shadow as
+       precharged, clears the chiplet buffer and sends PREA. No port accepts a
+       request until it ends.
+     - ``core_reset`` with an access in the first cycle after start-up
+   * - 8
+     - With a row left open in an idle block, the first command is the RD,
+       which waits up to 7 cycles for its slot (10 to 17 far), or the WR, which
+       needs two write-data turns (18 to 25).
+     - high
+     - Idle precharge, so an uncontended request starts with an ACT.
+     - ``latency`` (reads and writes, near and far, all phases), limit
+       ``bench_issue_latency_cycles`` at most 11
+   * - 9
+     - Four top chains of at most 2,500 flops hold 10,000, and the top has
+       about 11,000 flops before its response buffers.
+     - high
+     - Eight chains at the top, top-level scan ports [39:0].
+     - chain-length script at every scan insertion
+   * - 10
+     - A hold multicycle on the scan ports moves the check to the wrong edge
+       and reports about +5 ns, while a first flop 15 ps from its pin and
+       clocked 30 ps late fails by more than 23 ps.
+     - medium
+     - A falling-edge stage at both ends of every chain and a setup-only
+       multicycle on the scan ports.
+     - scan shift simulation with an edge-aligned tester on the final
+       netlists, ``shift``, shift-mode hold at FF
+   * - 11
+     - The partition row summed to 850 um, not 830. With the strips counted,
+       the top needs 0.46 um2 per cell to reach 63%. Macro pins on the left
+       edge allow only R0, MY, MX and R180.
+     - medium
+     - Die sized from synthesis, strips and channels left out of the top's
+       utilization, each macro's pin edge towards the logic beside it.
+     - floorplan check in CI (utilization, orientation, pin sides)
+   * - 12
+     - A hardened block's flops were clocked 85 ps after the top's. At FF a
+       100 um top-to-partition hop misses hold by about 78 ps on 2 x 1,088
+       bits, about 13,000 buffers or 16% of the top's cell area.
+     - medium
+     - Top tree balanced to the partitions' view latency, SRAM clock pins on
+       the register tree, boundary registers within 15 ps at FF, hold margin
+       on ``up_`` and ``dn_`` inputs in the partition's SDC.
+     - flat timing script (hold at FF in every mode), hold-buffer share
+       script
+   * - R1
+     - Younger reads of one ID take all 64 read slots while an older read of
+       that ID waits for its row, and the pseudo-channel hangs. In the model,
+       with slots taken at issue, the younger read's R also overtakes the
+       older one.
+     - high
+     - Read slots reserved at window insert, in arrival order.
+     - ``starve``, ``messages_order``, ``replay_slot_at_issue``
+   * - R2
+     - The outbound flit cannot say whether its write-data field holds data or
+       where a line ends, so padding is taken as data.
+     - high
+     - Field valid flag [319] and next-line flag [318].
+     - ``workload``, ``order``, ``messages_wbuf``, ``replay_field_flags``
+   * - R3
+     - A core reset alone resets the flit phase that the chiplet shares, and
+       the next RD lands in another pseudo-channel's slot.
+     - high
+     - The phase counter is not reset by ``rst_n``.
+     - ``core_reset``, ``messages_events``, ``replay_phase_reset``
+   * - R4
+     - The precharge rule and the in-order chiplet buffer wait for each other:
+       a younger row hit holds the row while the older write that owns the
+       free entry needs a PRE. Row hits also starve an old request.
+     - high
+     - Age limit: past AGE_LIMIT the oldest request's PRE and ACT take
+       priority and younger hits no longer hold its row. Write lines launch
+       in arrival order.
+     - ``starve``, ``messages_order``, ``pipeline_age``,
+       ``replay_buffer_wait``, ``replay_no_age``
+   * - R5
+     - After a core reset alone the block runs with the default link latency
+       and RD_RETURN while the link keeps the programmed ones.
+     - high
+     - Core copies reloaded from the ring registers after every core reset.
+     - ``settings``, ``ring_reset``, ``replay_default_latency``
+   * - R6
+     - A chiplet write entry is overwritten before the DRAM has taken its
+       data.
+     - high
+     - An entry is free only from the WR's tx cycle + tWL + tBURST.
+     - ``workload``, ``order``, ``messages_order``, ``replay_entry_free``
+   * - M1
+     - model: B is released at WR issue. ``d2d_link_up`` falls while the WR is
+       on the link, the home agent holds OKAY, and a later read returns the
+       old line.
+     - high
+     - B only when the WR has reached the device with the link up, at least
+       LINK_LATENCY + 2 x (2 + hop) cycles after issue. Otherwise SLVERR.
+     - ``linkdrop``, ``messages_events``, ``replay_b_at_issue``
+   * - M2
+     - model: a RD issued before a short link drop is still due after
+       link-up, and its due cycle falls in another pseudo-channel's slot of
+       the restarted phase.
+     - high
+     - Issued reads complete with SLVERR when the link drops.
+     - ``linkdrop``, ``messages_events``
+   * - M3
+     - model: after a core reset, lines of reads issued before it arrive in
+       slots that expect none.
+     - medium
+     - Such lines are dropped. Start-up outlasts the round trip, so no new
+       read shares a slot with an old line.
+     - ``core_reset``, ``messages_events``
+   * - M4
+     - model: the shadow is written one cycle after the issue and the check
+       bypasses only the last command. A command two cycles old is missed, and
+       the check issues a command that the state of a bank opened two cycles
+       before forbids.
+     - high
+     - Either the shadow is written in the issue cycle with a one-deep bypass,
+       or the check holds a bank for the cycles in which its shadow write is
+       not yet visible. The scheduler holds for three cycles, which costs
+       nothing because the shortest same-bank spacing is 4 cycles.
+     - ``pipeline_hazards``, ``pipeline_hold``,
+       ``replay_late_shadow_write``, ``replay_no_bypass``,
+       ``replay_hold_short``, device model timing checks in every run
+   * - M5
+     - model: the pick selects the request that the check stage issues in the
+       same cycle, and it issues twice. A refresh gets two REFPB.
+     - high
+     - The pick skips the request and the refresh in the check stage.
+     - ``pipeline_hazards``, ``replay_pick_unmasked``, ``workload``
+   * - M6
+     - model: with the age rule alone, younger hits to the aged request's
+       bank keep pushing its precharge out, and the oldest waits without
+       bound.
+     - high
+     - While the oldest request is aged and not a row hit, younger column
+       commands to its bank wait.
+     - ``pipeline_age``, ``replay_aged_hits``, ``starve``
+   * - M7
+     - model: the refresh precharges its bank and a request reopens it before
+       the REFPB, again and again.
+     - high
+     - While a refresh is due on a bank, requests issue nothing to it.
+     - ``pipeline_age``, ``replay_refresh_bank``, ``starve``
