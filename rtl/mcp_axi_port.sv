@@ -105,6 +105,7 @@ module mcp_axi_port
 
   logic                    open_port;
   logic                    all_ready;
+  logic                    link_at_transfer;
 
   logic [ADDR_PIN_W-1:0]   aw_captured;
   logic [ADDR_PIN_W-1:0]   ar_captured;
@@ -180,6 +181,15 @@ module mcp_axi_port
       open_port <= all_ready || !link_up;
   end
 
+  // a request is marked for the error responder by the link state of its own transfer, because it
+  // may reach the head of its queue only after the link is back
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      link_at_transfer <= 1'b0;
+    else
+      link_at_transfer <= link_up;
+  end
+
   // write address
   mcp_axi_in #(
     .PIN_W    (ADDR_PIN_W),
@@ -206,9 +216,10 @@ module mcp_axi_port
   // verilator lint_off UNUSEDSIGNAL
   read_entry_t             aw_decoded;
   // verilator lint_on UNUSEDSIGNAL
+  read_entry_t             ar_decoded;
 
   assign aw_decoded = decode_addr(aw_captured);
-  assign aw_entry = '{line: aw_decoded.line, err: aw_decoded.err, decerr: aw_decoded.decerr};
+  assign aw_entry = '{line: aw_decoded.line, err: aw_decoded.err || !link_at_transfer, decerr: aw_decoded.decerr};
 
   // write data
   mcp_axi_in #(
@@ -277,7 +288,9 @@ module mcp_axi_port
     .pop         (rd_pop)
   );
 
-  assign ar_entry = decode_addr(ar_captured);
+  assign ar_decoded = decode_addr(ar_captured);
+  assign ar_entry = '{len: ar_decoded.len, line: ar_decoded.line, err: ar_decoded.err || !link_at_transfer,
+                      decerr: ar_decoded.decerr};
   assign rd_valid = ar_head_valid;
   assign rd_req = {ar_head.line.g, 1'b0, ar_head.line.id, ar_head.line.bank, ar_head.line.row, ar_head.line.col};
   assign rd_err = ar_head.err;

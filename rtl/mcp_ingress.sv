@@ -29,6 +29,7 @@ module mcp_ingress
   input  logic [PCS-1:0]    req_credit,
   input  logic [PCS-1:0]    rd_credit,
   input  logic [PCS-1:0]    wr_credit,
+  input  logic [PCS-1:0]    pc_ready,
 
   output logic              load_valid [2],
   output logic [REQ_W-1:0]  load_req [2],
@@ -151,9 +152,10 @@ module mcp_ingress
     return ptr == 6'(REGION_ENTRIES - 1) ? 6'd0 : ptr + 6'd1;
   endfunction
 
-  function automatic logic credit_ok(input logic [5:0] window, input logic [6:0] slots,
+  // a pseudo-channel in start-up takes nothing, so its requests wait in the queue
+  function automatic logic credit_ok(input logic ready, input logic [5:0] window, input logic [6:0] slots,
                                      input logic [5:0] store, input logic write);
-    return window != 6'd0 && (write ? store != 6'd0 : slots != 7'd0);
+    return ready && window != 6'd0 && (write ? store != 6'd0 : slots != 7'd0);
   endfunction
 
   function automatic logic [2:0] pick3(input logic [2:0] request, input logic [1:0] turn);
@@ -186,7 +188,7 @@ module mcp_ingress
       g = {c[1:0], head_p[c]};
       dispatch_request[c] = count[c] != 7'd0 && !mbist_en &&
                             !(dispatch_go && candidate_chan == 2'(c)) &&
-                            credit_ok(window_credits[g], slot_credits[g], store_credits[g], head_write[c]);
+                            credit_ok(pc_ready[g], window_credits[g], slot_credits[g], store_credits[g], head_write[c]);
     end
   end
 
@@ -223,7 +225,8 @@ module mcp_ingress
   assign rd_chan = rd_head.g[2:1];
   assign rd_side = rd_head.g[2];
   assign rd_open_path = count[rd_chan] == 7'd0 &&
-                        credit_ok(window_credits[rd_head.g], slot_credits[rd_head.g], store_credits[rd_head.g], 1'b0);
+                        credit_ok(pc_ready[rd_head.g], window_credits[rd_head.g], slot_credits[rd_head.g],
+                                  store_credits[rd_head.g], 1'b0);
   assign rd_want_bypass = rd_valid && !rd_to_err && rd_open_path;
   assign rd_want_queue = rd_valid && !rd_to_err && !rd_open_path &&
                          count[rd_chan] != 7'(REGION_ENTRIES) && !mbist_en;
@@ -234,7 +237,8 @@ module mcp_ingress
   assign wr_chan = wr_head.g[2:1];
   assign wr_side = wr_head.g[2];
   assign wr_open_path = count[wr_chan] == 7'd0 &&
-                        credit_ok(window_credits[wr_head.g], slot_credits[wr_head.g], store_credits[wr_head.g], 1'b1);
+                        credit_ok(pc_ready[wr_head.g], window_credits[wr_head.g], slot_credits[wr_head.g],
+                                  store_credits[wr_head.g], 1'b1);
   assign wr_want_bypass = wr_valid && !wr_to_err && wr_open_path && wr_spaced;
   assign wr_want_queue = wr_valid && !wr_to_err && !wr_open_path &&
                          count[wr_chan] != 7'(REGION_ENTRIES) && !mbist_en;

@@ -104,7 +104,6 @@ module mcp_pc
     .settings_ok   (settings_ok),
     .ins_valid     (ins_valid),
     .ins_write     (request.write),
-    .ins_id        (request.id),
     .ins_bank      (request.bank),
     .ins_row       (request.row),
     .ins_col       (request.col),
@@ -117,17 +116,11 @@ module mcp_pc
     .rd_issue      (rd_issue),
     .wr_issue      (wr_issue),
     .issue_tag     (issue_tag),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .issue_id      (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .issue_wline   (issue_wline),
     .issue_cidx    (issue_cidx),
     .wbclr         (wbclr),
     .err_valid     (err_valid),
     .err_write     (err_write),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .err_id        (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .err_tag       (err_tag),
     .err_wline     (err_wline),
     .req_credit    (req_credit),
@@ -183,6 +176,7 @@ module mcp_pc
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .hop         (hop),
+    .link_up     (link_up),
     .rd_return   (rd_return),
     .ins_valid   (ins_read),
     .ins_id      (request.id),
@@ -212,7 +206,9 @@ module mcp_pc
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .hop         (hop),
     .link_up     (link_up),
+    .link_latency (link_latency),
     .pc_ready    (ready),
     .ins_valid   (ins_write),
     .ins_id      (request.id),

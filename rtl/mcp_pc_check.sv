@@ -21,7 +21,6 @@ module mcp_pc_check
   input  logic              read_valid,
   input  logic [1:0]        read_source,
   input  logic              read_write,
-  input  logic [ID_W-1:0]   read_id,
   input  logic [BANK_W-1:0] read_bank,
   input  logic [ROW_W-1:0]  read_row,
   input  logic [COL_W-1:0]  read_col,
@@ -79,7 +78,6 @@ module mcp_pc_check
   output logic              rd_issue,
   output logic              wr_issue,
   output logic [5:0]        issue_tag,
-  output logic [ID_W-1:0]   issue_id,
   output logic [4:0]        issue_wline,
   output logic [4:0]        issue_cidx,
   output logic              wbclr
@@ -150,7 +148,6 @@ module mcp_pc_check
   logic              check_valid;
   logic [1:0]        check_source;
   logic              check_write;
-  logic [ID_W-1:0]   check_id;
   logic [BANK_W-1:0] check_bank;
   logic [ROW_W-1:0]  check_row;
   logic [COL_W-1:0]  check_col;
@@ -177,7 +174,6 @@ module mcp_pc_check
   always_ff @(posedge clk) begin
     check_source <= read_source;
     check_write <= read_write;
-    check_id <= read_id;
     check_bank <= read_bank;
     check_row <= read_row;
     check_col <= read_col;
@@ -521,7 +517,6 @@ module mcp_pc_check
 
   always_ff @(posedge clk) begin
     issue_tag <= check_tag;
-    issue_id <= check_id;
     issue_wline <= check_tag[4:0];
     issue_cidx <= check_cidx;
     command_row <= check_row;

@@ -16,7 +16,6 @@ module mcp_pc_sched
 
   input  logic              ins_valid,
   input  logic              ins_write,
-  input  logic [ID_W-1:0]   ins_id,
   input  logic [BANK_W-1:0] ins_bank,
   input  logic [ROW_W-1:0]  ins_row,
   input  logic [COL_W-1:0]  ins_col,
@@ -31,14 +30,12 @@ module mcp_pc_sched
   output logic              rd_issue,
   output logic              wr_issue,
   output logic [5:0]        issue_tag,
-  output logic [ID_W-1:0]   issue_id,
   output logic [4:0]        issue_wline,
   output logic [4:0]        issue_cidx,
   output logic              wbclr,
 
   output logic              err_valid,
   output logic              err_write,
-  output logic [ID_W-1:0]   err_id,
   output logic [5:0]        err_tag,
   output logic [4:0]        err_wline,
 
@@ -133,7 +130,6 @@ module mcp_pc_sched
   logic [1:0]        candidate_kind;
   logic              candidate_picked;
   logic              read_write;
-  logic [ID_W-1:0]   read_id;
   logic [ROW_W-1:0]  read_row;
   logic [COL_W-1:0]  read_col;
   logic [5:0]        read_tag;
@@ -164,7 +160,6 @@ module mcp_pc_sched
     .scan_en      (scan_en),
     .ins_valid    (ins_valid),
     .ins_write    (ins_write),
-    .ins_id       (ins_id),
     .ins_bank     (ins_bank),
     .ins_row      (ins_row),
     .ins_col      (ins_col),
@@ -193,7 +188,6 @@ module mcp_pc_sched
     .candidate_kind    (candidate_kind),
     .candidate_picked  (candidate_picked),
     .read_write      (read_write),
-    .read_id         (read_id),
     .read_row        (read_row),
     .read_col        (read_col),
     .read_tag        (read_tag),
@@ -271,7 +265,6 @@ module mcp_pc_sched
     .read_valid       (read_valid),
     .read_source      (read_source),
     .read_write       (read_write),
-    .read_id          (read_id),
     .read_bank        (read_bank),
     .read_row         (read_row),
     .read_col         (read_col),
@@ -318,7 +311,6 @@ module mcp_pc_sched
     .rd_issue      (rd_issue),
     .wr_issue      (wr_issue),
     .issue_tag     (issue_tag),
-    .issue_id      (issue_id),
     .issue_wline   (issue_wline),
     .issue_cidx    (issue_cidx),
     .wbclr         (wbclr)
@@ -355,7 +347,6 @@ module mcp_pc_sched
 
   always_ff @(posedge clk) begin
     err_write <= read_write;
-    err_id <= read_id;
     err_tag <= read_tag;
     err_wline <= read_tag[4:0];
   end

@@ -5,6 +5,7 @@ module mcp_pc_slots
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         hop,
+  input  logic         link_up,
   input  logic [7:0]   rd_return,
 
   input  logic         ins_valid,
@@ -86,6 +87,9 @@ module mcp_pc_slots
   logic              capture_ok_q;
   logic              miss;
   logic [5:0]        head_tag;
+  logic [SLOTS-1:0]  waiting;
+  logic [SLOTS-1:0]  issue_hot;
+  logic [SLOTS-1:0]  pop_hot;
 
   logic              wb_active;
   logic [1:0]        wb_word;
@@ -168,10 +172,25 @@ module mcp_pc_slots
   assign miss = pop && !capture_ok_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_up) begin
       pend_count <= 6'd0;
     end else begin
       pend_count <= pend_count + 6'(rd_issue) - 6'(pop);
+    end
+  end
+
+  // reads on the link when it drops fail at once, because their slots may come back on the phase
+  // of another pseudo-channel
+  for (genvar i = 0; i < SLOTS; i++) begin : g_waiting
+    assign issue_hot[i] = rd_issue && issue_tag == 6'(i);
+    assign pop_hot[i] = pop && head_tag == 6'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      waiting <= '0;
+    end else begin
+      waiting <= (waiting | issue_hot) & ~pop_hot;
     end
   end
 
@@ -248,6 +267,7 @@ module mcp_pc_slots
     logic  release_slot;
     logic  promote;
     logic  filled;
+    logic  stranded;
     logic  failed;
     logic  en;
     logic  gclk;
@@ -259,7 +279,8 @@ module mcp_pc_slots
     assign release_slot = free_hot[i];
     assign promote = promote_q && promote_tag == 6'(i);
     assign filled = wb_last && wb_tag == 6'(i);
-    assign failed = (miss && head_tag == 6'(i)) || (drop_valid && drop_tag == 6'(i));
+    assign stranded = !link_up && (issue_hot[i] || (waiting[i] && !pop_hot[i]));
+    assign failed = (miss && head_tag == 6'(i)) || (drop_valid && drop_tag == 6'(i)) || stranded;
     assign en = init || link || release_slot || promote || filled || failed || !rst_n;
 
     always_comb begin

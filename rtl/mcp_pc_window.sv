@@ -11,7 +11,6 @@ module mcp_pc_window
 
   input  logic              ins_valid,
   input  logic              ins_write,
-  input  logic [ID_W-1:0]   ins_id,
   input  logic [BANK_W-1:0] ins_bank,
   input  logic [ROW_W-1:0]  ins_row,
   input  logic [COL_W-1:0]  ins_col,
@@ -45,7 +44,6 @@ module mcp_pc_window
   input  logic              candidate_picked,
 
   output logic              read_write,
-  output logic [ID_W-1:0]   read_id,
   output logic [ROW_W-1:0]  read_row,
   output logic [COL_W-1:0]  read_col,
   output logic [5:0]        read_tag,
@@ -107,7 +105,6 @@ module mcp_pc_window
 
   // entry payload, written only at insert or shift
   logic              entry_write [N];
-  logic [ID_W-1:0]   entry_id [N];
   logic [BANK_W-1:0] entry_bank [N];
   logic [ROW_W-1:0]  entry_row [N];
   logic [COL_W-1:0]  entry_col [N];
@@ -154,7 +151,6 @@ module mcp_pc_window
   logic              new_valid;
   logic              new_picked;
   logic              new_write;
-  logic [ID_W-1:0]   new_id;
   logic [ROW_W-1:0]  new_row;
   logic [COL_W-1:0]  new_col;
   logic [5:0]        new_reference;
@@ -171,7 +167,6 @@ module mcp_pc_window
 
   always_ff @(posedge clk) begin
     new_write <= ins_write;
-    new_id <= ins_id;
     new_bank <= ins_bank;
     new_row <= ins_row;
     new_col <= ins_col;
@@ -406,7 +401,6 @@ module mcp_pc_window
   // which is still in the insert register
   always_comb begin
     read_write = 1'b0;
-    read_id = '0;
     read_row = '0;
     read_col = '0;
     read_tag = '0;
@@ -416,7 +410,6 @@ module mcp_pc_window
     read_aged = 1'b0;
     for (int e = 0; e < N; e++) begin
       read_write = read_write | (in_read[e] & entry_write[e]);
-      read_id = read_id | ({ID_W{in_read[e]}} & entry_id[e]);
       read_row = read_row | ({ROW_W{in_read[e]}} & entry_row[e]);
       read_col = read_col | ({COL_W{in_read[e]}} & entry_col[e]);
       read_tag = read_tag | ({6{in_read[e]}} & entry_tag[e]);
@@ -427,7 +420,6 @@ module mcp_pc_window
     end
     if (new_picked) begin
       read_write = new_write;
-      read_id = new_id;
       read_row = new_row;
       read_col = new_col;
       read_tag = new_reference;
@@ -640,12 +632,12 @@ module mcp_pc_window
   end
 
   // payload, one clock gate per entry
-  localparam int PAYLOAD_W = 1 + ID_W + BANK_W + ROW_W + COL_W + 6;
+  localparam int PAYLOAD_W = 1 + BANK_W + ROW_W + COL_W + 6;
 
   logic [PAYLOAD_W-1:0] payload [N];
   logic [PAYLOAD_W-1:0] new_payload;
 
-  assign new_payload = {new_write, new_id, new_bank, new_row, new_col, new_reference};
+  assign new_payload = {new_write, new_bank, new_row, new_col, new_reference};
 
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic                 gclk;
@@ -679,7 +671,7 @@ module mcp_pc_window
     end
 
     assign payload[e] = stored;
-    assign {entry_write[e], entry_id[e], entry_bank[e], entry_row[e], entry_col[e], entry_tag[e]} = stored;
+    assign {entry_write[e], entry_bank[e], entry_row[e], entry_col[e], entry_tag[e]} = stored;
   end
 
 `ifndef SYNTHESIS

@@ -4,7 +4,9 @@ module mcp_pc_wstore
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         hop,
   input  logic         link_up,
+  input  logic [7:0]   link_latency,
   input  logic         pc_ready,
 
   input  logic         ins_valid,
@@ -62,6 +64,12 @@ module mcp_pc_wstore
   logic [ID_W-1:0]   line_id [LINES];
   logic [LINES-1:0]  line_done;
   logic [LINES-1:0]  line_err;
+  logic [LINES-1:0]  line_sent;
+
+  logic [8:0]        now;
+  logic [8:0]        arrival_delay;
+  logic [8:0]        sent_time [LINES];
+  logic [LINES-1:0]  arrived;
 
   logic              hi_pending;
   logic [4:0]        hi_line;
@@ -140,6 +148,28 @@ module mcp_pc_wstore
   assign alloc_next = alloc + 6'(ins_valid);
   assign flush = !link_up;
 
+  // WR arrival at the device. d2d_link_up reaches the partition one cycle after the inbound flits,
+  // so the delay is LINK_LATENCY + 2 x (2 + hop) plus one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= 9'd0;
+      arrival_delay <= 9'd0;
+    end else begin
+      now <= now + 9'd1;
+      arrival_delay <= {1'b0, link_latency} + 9'd5 + {7'd0, hop, 1'b0};
+    end
+  end
+
+  for (genvar i = 0; i < LINES; i++) begin : g_arrival
+    assign arrived[i] = line_sent[i] && now - sent_time[i] >= arrival_delay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_issue) begin
+      sent_time[issue_line] <= now;
+    end
+  end
+
   // line state and write responses in arrival order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,6 +177,7 @@ module mcp_pc_wstore
       bhead <= 6'd0;
       line_done <= '0;
       line_err <= '0;
+      line_sent <= '0;
       b_valid <= 1'b0;
       b_id <= '0;
       b_resp <= RESP_OKAY;
@@ -154,12 +185,27 @@ module mcp_pc_wstore
     end else begin
       alloc <= alloc_next;
       wr_credit <= b_take;
+
+      // a WR still on the link when it drops may be lost
+      if (!link_up) begin
+        line_done <= line_done | line_sent;
+        line_err <= line_err | line_sent;
+        line_sent <= '0;
+      end else begin
+        line_done <= line_done | arrived;
+        line_sent <= line_sent & ~arrived;
+      end
+
       if (ins_valid) begin
         line_done[alloc[4:0]] <= 1'b0;
         line_err[alloc[4:0]] <= 1'b0;
       end
-      if (wr_issue) begin
+      if (wr_issue && link_up) begin
+        line_sent[issue_line] <= 1'b1;
+      end
+      if (wr_issue && !link_up) begin
         line_done[issue_line] <= 1'b1;
+        line_err[issue_line] <= 1'b1;
       end
       if (drop_valid) begin
         line_done[drop_line] <= 1'b1;

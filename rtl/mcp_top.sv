@@ -199,6 +199,7 @@ module mcp_top
   logic [PCS-1:0]         rd_credit;
   logic [PCS-1:0]         wr_credit;
   logic [PCS-1:0]         pc_ready;
+  logic [PCS-1:0]         pc_open;
 
   // partition ports, index by channel
   logic                   up_req_valid [CHANNELS];
@@ -520,6 +521,9 @@ module mcp_top
     .reload_data (park_reload_data)
   );
 
+  // requests queued at a link drop still go down, so the partitions answer them with SLVERR
+  assign pc_open = pc_ready | {PCS{!link_up}};
+
   // header queue, ingress buffer and dispatch
   mcp_ingress u_ingress (
     .clk            (top_clk),
@@ -546,6 +550,7 @@ module mcp_top
     .req_credit     (req_credit),
     .rd_credit      (rd_credit),
     .wr_credit      (wr_credit),
+    .pc_ready       (pc_open),
     .load_valid     (load_valid),
     .load_req       (load_req),
     .load_wdata     (load_wdata),
