@@ -1,0 +1,57 @@
+# floorplan
+set core_utilization 0.63
+set die_height 204.0
+set core_margin 1.08
+set macro_halo 2.0
+set macro_gap 20.0
+set register_file_gap 2.0
+set tap_distance 25.0
+
+# pins
+# up_ ports face east in the block's own frame, dn_ ports west
+set chain_pin_layers {M4 M6}
+set chain_pin_track_step 2
+set chain_pin_end_margin 2.0
+set pass_registers {u_pass_down.* u_pass_up.*}
+set pass_band 16.0
+set side_pin_layer M5
+set side_pin_step 0.48
+set side_pin_margin 10.0
+set north_pins {clk rst_n chan_id* ring_*}
+set south_pins {test_mode scan_en mbist_en scan_in* scan_out*}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+
+# placement
+set place_density 0.70
+set setup_margin 20
+set min_routing_layer M2
+set max_routing_layer M6
+set clock_min_layer M4
+
+# scan
+set scan_chain_count 8
+set scan_chain_limit 2500
+set scan_exclude {}
+
+# clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set hold_margin 10
+
+# routing
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

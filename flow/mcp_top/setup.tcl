@@ -1,0 +1,60 @@
+# floorplan
+set core_utilization 0.63
+set core_margin 1.08
+set strip_height 7.104
+set channel_width 10.0
+set end_width 10.0
+set partition_grid 0.432
+set macro_halo 2.0
+set tap_distance 25.0
+set partitions {0 R0 1 R0 top - 2 MY 3 MY}
+
+# pins
+set north_pins {axi_*}
+set south_pins {d2d_*}
+set west_pins {rst_n ring_* test_mode scan_en mbist_en scan_clk* scan_in* scan_out*}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+set bump_pitch 50.0
+set bump_origin 25.0
+set bump_pad 16.0
+set m8_width 1.6
+set m8_pitch [expr {$bump_pitch / 9}]
+set m9_width 1.6
+set m9_pitch [expr {$bump_pitch / 9}]
+
+# placement
+set place_density 0.70
+set setup_margin 20
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# scan
+set scan_chain_count 8
+set scan_chain_limit 2500
+set scan_exclude {}
+
+# clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set hold_margin 10
+
+# routing
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scan.tcl]
+source [file join $flow_dir $level setup.tcl]
+
+load_stage 1_floorplan
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# chain order
+# A quick placement without timing gives the flop locations that the chains are stitched by.
+global_placement -skip_io -density $place_density
+stitch_scan_chains $scan_chain_count $scan_chain_limit [file join $build_dir scan_chains.tsv]
+
+# timing-driven placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# scan enable tree
+# The port alone would drive every SE pin, and a port net gets no buffers from design repair.
+set scan_enable [get_nets scan_en]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_enable -buffer_name scan_en_root -net_name scan_en_tree
+
+# repair
+# A second timing repair after legalization takes back what the moves to legal sites cost.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 2_place [utilization_region]
+save_stage 2_place
+
+# congestion
+global_route -allow_congestion -verbose

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
+read_views $corner
+read_db [file join $build_dir $stage.odb]
+set clocked [expr {$stage ne "2_place"}]
+
+# views for the top
+# The driving cell of the clock port would be counted into every arc of the model, so the view is written
+# from a copy of the constraints without set_driving_cell.
+set view_sdc [file join $build_dir views_$corner.sdc]
+set source [open $::env(SDC)]
+set copy [open $view_sdc w]
+foreach line [split [regsub -all {\\\n} [read $source] { }] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+
+# behind the tree the view carries the clock latency that the top balances against
+if {$clocked} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+if {$clocked} {
+  set_propagated_clock [all_clocks]
+}
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+set name [expr {$clocked ? "${level}_cts_$corner" : "${level}_$corner"}]
+write_timing_model -library_name $name -cell_name $level [file join $build_dir $name.lib]
+if {!$clocked && $corner eq "slow"} {
+  write_abstract_lef [file join $build_dir $level.lef]
+}
