@@ -1,0 +1,67 @@
+include = "signoff/mcp_top.limits.toml"
+design = "design.json"
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+[files]
+synth = "build/mcp_top/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcp_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcp_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mcp_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "mcp_channel"
+lef = "build/mcp_channel/mcp_channel.lef"
+lib = { slow = "build/mcp_channel/mcp_channel_slow.lib", typical = "build/mcp_channel/mcp_channel_typical.lib", fast = "build/mcp_channel/mcp_channel_fast.lib" }
+gds = "build/mcp_channel/mcp_channel.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched during placement"
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets assert asynchronously at the pins and are released through one synchronizer each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ring.mbist_ctrl[0]*", "u_mbist.done*", "u_mbist.pass*", "u_mbist.fail*"]
+reason = "memory test start and status are single bits, each through two flops, and pass and fail settle no later than done"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "the tester holds the scan inputs outside shift mode, where the chains carry no data"
