@@ -1,0 +1,947 @@
+module mcp_tb;
+
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         ring_clk = 0;
+  logic         ring_rst_n = 0;
+  logic [7:0]   ring_in_data = 0;
+  logic         ring_in_valid = 0;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_valid;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic         mbist_en = 0;
+  logic [3:0]   scan_clk = 0;
+  logic [39:0]  scan_in = 0;
+  wire  [39:0]  scan_out;
+
+  logic         axi_awvalid = 0;
+  wire          axi_awready;
+  logic [7:0]   axi_awid = 0;
+  logic [39:0]  axi_awaddr = 0;
+  logic [7:0]   axi_awlen = 0;
+  logic [2:0]   axi_awsize = 0;
+  logic [1:0]   axi_awburst = 0;
+  logic         axi_wvalid = 0;
+  wire          axi_wready;
+  logic [511:0] axi_wdata = 0;
+  logic [63:0]  axi_wstrb = 0;
+  logic         axi_wlast = 0;
+  wire          axi_bvalid;
+  logic         axi_bready = 0;
+  wire  [7:0]   axi_bid;
+  wire  [1:0]   axi_bresp;
+  logic         axi_arvalid = 0;
+  wire          axi_arready;
+  logic [7:0]   axi_arid = 0;
+  logic [39:0]  axi_araddr = 0;
+  logic [7:0]   axi_arlen = 0;
+  logic [2:0]   axi_arsize = 0;
+  logic [1:0]   axi_arburst = 0;
+  wire          axi_rvalid;
+  logic         axi_rready = 0;
+  wire  [7:0]   axi_rid;
+  wire  [511:0] axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire          axi_rlast;
+
+  wire  [511:0] d2d_tx_flit;
+  wire          d2d_tx_valid;
+  logic [511:0] d2d_rx_flit = 0;
+  logic         d2d_rx_valid = 0;
+  logic         d2d_link_up = 0;
+
+  mcp_top dut (.*);
+
+  mcp_ref_model       model;
+  mcp_device_model    device;
+  mcp_scoreboard      scoreboard;
+  mcp_axi_driver      driver;
+  mcp_ring_driver     ring;
+  mcp_latency_monitor latency;
+
+  string  test;
+  real    period_ns;
+  int     seed;
+  longint cycle = 0;
+  int     errors = 0;
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH ERROR %s: %s", test, message);
+  endfunction
+
+  // clocks
+  bit clk_run = 1;
+  bit scan_run = 0;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.851;
+    high_ps = int'(period_ns * 500.0);
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      clk = clk_run;
+      #(high_ps * 1ps);
+      clk = 0;
+      #(low_ps * 1ps);
+    end
+  end
+
+  always #5ns ring_clk = ~ring_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : scan_phase
+    initial begin
+      #(k * 1250ps);
+      forever begin
+        scan_clk[k] = scan_run;
+        #2.5ns;
+        scan_clk[k] = 0;
+        #2.5ns;
+      end
+    end
+  end
+
+  // reset and link state as mcp_top sampled them
+  bit     link_seen = 0;
+  bit     checks_on = 0;
+  bit     core_in_reset = 0;
+  bit     ring_in_reset = 0;
+  int     ring_reset_edges = 0;
+  longint reset_cycle = 0;
+
+  // traffic generator
+  bit        gen_on = 0;
+  int        gen_rate = 1000;
+  int        gen_read_percent = 50;
+  int        gen_error_percent = 0;
+  int        gen_pool_percent = 0;
+  int        gen_ids = 256;
+  bit        gen_rotate = 0;
+  int        gen_cap = 4;
+  int        id_next = 0;
+  bit [27:0] pool[$];
+
+  function void faulty_request(bit read, bit [7:0] id, bit [27:0] line);
+    bit [39:0] address;
+    address = mcp_ref_model::address_of(line);
+    if (read) begin
+      case ($urandom_range(3))
+        0: void'(driver.read(id, address, 8'($urandom_range(7, 1)), 6, 2'($urandom_range(2))));
+        1: void'(driver.read(id, address, 0, 3'($urandom_range(5))));
+        2: void'(driver.read(id, {6'($urandom_range(63, 1)), address[33:0]}, 8'($urandom_range(3))));
+        default: void'(driver.read(id, address, 0, 6, $urandom_range(1) ? 2'd0 : 2'd2));
+      endcase
+    end else begin
+      case ($urandom_range(3))
+        0: void'(driver.write(id, address, mcp_axi_driver::random_line(), {$urandom, $urandom} & ~(64'd1 << $urandom_range(63))));
+        1: void'(driver.write(id, address, mcp_axi_driver::random_line(), '1, 8'($urandom_range(3, 1))));
+        2: void'(driver.write(id, address, mcp_axi_driver::random_line(), '1, 0, 3'($urandom_range(5))));
+        default: void'(driver.write(id, {6'($urandom_range(63, 1)), address[33:0]}, mcp_axi_driver::random_line()));
+      endcase
+    end
+  endfunction
+
+  function void generate_traffic();
+    bit        read;
+    bit [27:0] line;
+    bit [7:0]  id;
+
+    if (!gen_on || $urandom_range(999) >= gen_rate)
+      return;
+    read = $urandom_range(99) < gen_read_percent;
+    if (read ? driver.ar_queue.size() >= gen_cap : driver.aw_queue.size() >= gen_cap)
+      return;
+    if (pool.size() > 0 && $urandom_range(99) < gen_pool_percent)
+      line = pool[$urandom_range(pool.size() - 1)];
+    else
+      line = 28'($urandom);
+    id = gen_rotate ? 8'(id_next) : 8'($urandom_range(gen_ids - 1));
+    id_next++;
+    if ($urandom_range(99) < gen_error_percent)
+      faulty_request(read, id, line);
+    else if (read)
+      void'(driver.read(id, mcp_ref_model::address_of(line)));
+    else
+      void'(driver.write(id, mcp_ref_model::address_of(line), mcp_axi_driver::random_line()));
+  endfunction
+
+  // control outputs must be known after reset, data only where it is valid
+  function void x_check();
+    string unknown;
+    unknown = "";
+    if ($isunknown(axi_awready)) unknown = {unknown, " axi_awready"};
+    if ($isunknown(axi_wready)) unknown = {unknown, " axi_wready"};
+    if ($isunknown(axi_arready)) unknown = {unknown, " axi_arready"};
+    if ($isunknown(axi_bvalid)) unknown = {unknown, " axi_bvalid"};
+    if ($isunknown(axi_rvalid)) unknown = {unknown, " axi_rvalid"};
+    if ($isunknown(d2d_tx_valid)) unknown = {unknown, " d2d_tx_valid"};
+    if ($isunknown(ring_out_valid)) unknown = {unknown, " ring_out_valid"};
+    if (axi_bvalid && $isunknown({axi_bid, axi_bresp})) unknown = {unknown, " axi_bid/bresp"};
+    if (axi_rvalid && $isunknown({axi_rid, axi_rresp, axi_rlast})) unknown = {unknown, " axi_rid/rresp/rlast"};
+    if (axi_rvalid && axi_rresp == 0 && $isunknown(axi_rdata)) unknown = {unknown, " axi_rdata"};
+    for (int k = 0; k < 8; k++)
+      if ($isunknown(d2d_tx_flit[24*k + 23]) || (d2d_tx_flit[24*k + 23] && $isunknown(d2d_tx_flit[24*k +: 24])))
+        unknown = {unknown, $sformatf(" d2d_tx_flit slot %0d", k)};
+    if ($isunknown(d2d_tx_flit[511]) || (d2d_tx_flit[511] && $isunknown(d2d_tx_flit[511:192])))
+      unknown = {unknown, " d2d_tx_flit write-data field"};
+    if (ring_out_valid && $isunknown(ring_out_data)) unknown = {unknown, " ring_out_data"};
+    if (unknown != "")
+      fail($sformatf("cycle %0d: unknown value on%s", cycle, unknown));
+  endfunction
+
+  bit [511:0] rx_flit;
+  bit         rx_valid;
+
+  // outputs of the ending cycle, then inputs of the next
+  always @(posedge clk) begin
+    if (checks_on) begin
+      x_check();
+      device.sample(cycle, link_seen, d2d_tx_flit, d2d_tx_valid);
+      latency.sample(cycle, d2d_tx_flit);
+      driver.edge_sample(cycle, axi_arready, axi_awready, axi_wready);
+      if (core_in_reset && cycle > reset_cycle) begin
+        if (axi_arready || axi_awready || axi_wready)
+          fail($sformatf("cycle %0d: AXI ready %0d cycles after rst_n was asserted", cycle, cycle - reset_cycle));
+        if (axi_rvalid || axi_bvalid)
+          fail($sformatf("cycle %0d: AXI response while rst_n is asserted", cycle));
+      end else begin
+        if (axi_rvalid && axi_rready)
+          scoreboard.read_beat(cycle, axi_rid, axi_rdata, axi_rresp, axi_rlast);
+        if (axi_bvalid && axi_bready)
+          scoreboard.write_response(cycle, axi_bid, axi_bresp);
+        scoreboard.hold_rules(cycle, axi_rvalid, axi_rready, axi_rid, axi_rresp, axi_rlast, axi_rdata, axi_bvalid,
+                              axi_bready, axi_bid, axi_bresp);
+      end
+
+      // registers reset on the first edge after rst_n falls, so transfers at that edge still count
+      if (core_in_reset && cycle == reset_cycle) begin
+        scoreboard.core_reset(cycle);
+        driver.flush();
+      end
+    end
+    if (d2d_link_up != link_seen)
+      scoreboard.link_change(cycle, d2d_link_up);
+    link_seen = d2d_link_up;
+    cycle++;
+    generate_traffic();
+
+    // inputs for the next cycle
+    driver.drive();
+    axi_arvalid <= driver.arvalid;
+    if (driver.arvalid) begin
+      axi_arid <= driver.ar_queue[0].id;
+      axi_araddr <= driver.ar_queue[0].addr;
+      axi_arlen <= driver.ar_queue[0].len;
+      axi_arsize <= driver.ar_queue[0].size;
+      axi_arburst <= driver.ar_queue[0].burst;
+    end
+    axi_awvalid <= driver.awvalid;
+    if (driver.awvalid) begin
+      axi_awid <= driver.aw_queue[0].id;
+      axi_awaddr <= driver.aw_queue[0].addr;
+      axi_awlen <= driver.aw_queue[0].len;
+      axi_awsize <= driver.aw_queue[0].size;
+      axi_awburst <= driver.aw_queue[0].burst;
+    end
+    axi_wvalid <= driver.wvalid;
+    axi_wdata <= driver.wdata;
+    axi_wstrb <= driver.wstrb;
+    axi_wlast <= driver.wlast;
+    axi_rready <= driver.rready;
+    axi_bready <= driver.bready;
+
+    device.inbound(cycle, link_seen, rx_flit, rx_valid);
+    d2d_rx_flit <= rx_flit;
+    d2d_rx_valid <= rx_valid;
+  end
+
+  // ring clock edges
+  always @(posedge ring_clk) begin
+    if (checks_on && !ring_in_reset)
+      ring.sample(ring_out_data, ring_out_valid);
+    if (ring_in_reset)
+      ring_reset_edges++;
+    if (checks_on && ring_reset_edges > 1 && ring_out_valid)
+      fail("ring_out_valid while ring_rst_n is asserted");
+  end
+
+  always @(posedge ring_clk) begin
+    ring.drive();
+    ring_in_data <= ring.in_data;
+    ring_in_valid <= ring.in_valid;
+  end
+
+  // waits
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+    #1ps;
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+    #1ps;
+  endtask
+
+  task automatic wait_startup(longint since);
+    int waited;
+    waited = 0;
+    while (!device.all_started_since(since) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!device.all_started_since(since))
+      fail($sformatf("start-up from cycle %0d did not send WBCLR and PREA on every pseudo-channel", since));
+    scoreboard.flexible_until = cycle + 16;
+    cycles(16);
+  endtask
+
+  task automatic bring_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    d2d_link_up = 0;
+    #40ns;
+    cycles(4);
+    checks_on = 1;
+    @(negedge clk);
+    rst_n = 1;
+    ring_rst_n = 1;
+    cycles(40);
+    @(negedge clk);
+    d2d_link_up = 1;
+    cycles(1);
+    wait_startup(cycle);
+    $display("cycle %0d: start-up done", cycle);
+  endtask
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 0;
+    core_in_reset = 1;
+    reset_cycle = cycle;
+    device.core_reset(cycle);
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1;
+    core_in_reset = 0;
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_assert();
+    cycles(length);
+    core_reset_release();
+  endtask
+
+  task automatic drain(int limit);
+    longint start;
+    start = cycle;
+    scoreboard.last_progress = cycle;
+    while ((driver.pending() > 0 || scoreboard.outstanding > 0) && cycle - scoreboard.last_progress < limit)
+      cycles(1);
+    if (driver.pending() > 0 || scoreboard.outstanding > 0) begin
+      fail($sformatf("cycle %0d: %0d requests still open after %0d cycles without a response", cycle,
+                     scoreboard.outstanding + driver.pending(), limit));
+      scoreboard.report_outstanding();
+    end
+  endtask
+
+  task automatic wait_done(mcp_axi_request request, int limit);
+    int waited;
+    waited = 0;
+    while (request.done_cycle < 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (request.done_cycle < 0)
+      fail($sformatf("cycle %0d: %s not answered in %0d cycles", cycle, request.describe(), limit));
+  endtask
+
+  // ring accesses
+  task automatic ring_access(bit [1:0] op, bit [2:0] station, bit [7:0] address, bit [15:0] data,
+                             output bit [15:0] value);
+    bit [31:0] frame;
+    bit [1:0]  back;
+    int        waited;
+
+    ring.frames.delete();
+    ring.send(op, station, address, data);
+    waited = 0;
+    while (ring.frames.size() == 0 && waited < 100) begin
+      ring_cycles(1);
+      waited++;
+    end
+    value = '0;
+    if (ring.frames.size() == 0) begin
+      fail($sformatf("ring frame to station %0d register %0d did not come back", station, address));
+      return;
+    end
+    frame = ring.frames.pop_front();
+    back = op == mcp_ring_driver::OP_READ ? mcp_ring_driver::OP_RESPONSE : op;
+    if (frame[31:24] != {back, 3'b000, station} || frame[23:16] != address ||
+        (op == mcp_ring_driver::OP_WRITE && frame[15:0] != data))
+      fail($sformatf("ring frame %h came back as %h", {op, 3'b000, station, address, data}, frame));
+    value = frame[15:0];
+  endtask
+
+  task automatic ring_write(bit [2:0] station, bit [7:0] address, bit [15:0] data);
+    bit [15:0] value;
+    ring_access(mcp_ring_driver::OP_WRITE, station, address, data, value);
+  endtask
+
+  task automatic ring_expect(bit [2:0] station, bit [7:0] address, bit [15:0] expected);
+    bit [15:0] value;
+    ring_access(mcp_ring_driver::OP_READ, station, address, 16'h0, value);
+    if (value != expected)
+      fail($sformatf("ring station %0d register %0d reads %h, expected %h", station, address, value, expected));
+  endtask
+
+  // non-default link settings for every channel
+  int new_latency[4] = '{30, 26, 31, 28};
+  int new_return[4] = '{75, 61, 77, 70};
+
+  task automatic write_link_settings();
+    for (int k = 0; k < 4; k++) begin
+      ring_write(3'(1 + k), 8'h01, 16'(new_latency[k]));
+      ring_write(3'(1 + k), 8'h02, 16'(new_return[k]));
+      ring_expect(3'(1 + k), 8'h01, 16'(new_latency[k]));
+      ring_expect(3'(1 + k), 8'h02, 16'(new_return[k]));
+    end
+    for (int k = 0; k < 4; k++)
+      device.set_link(k, new_latency[k], new_return[k]);
+  endtask
+
+  task automatic fill_pool(int count);
+    pool.delete();
+    for (int i = 0; i < count; i++)
+      pool.push_back(28'($urandom));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint start_lines;
+    int     figure;
+
+    // the master queues what the port cannot take yet, so the offered load stays at one line per cycle
+    gen_rate = 1000;
+    gen_rotate = 1;
+    gen_cap = 64;
+    gen_on = 1;
+    cycles(1200);
+    start_lines = scoreboard.lines_done;
+    driver.ar_stalls = 0;
+    driver.aw_stalls = 0;
+    driver.w_stalls = 0;
+    cycles(8000);
+    figure = int'((scoreboard.lines_done - start_lines) * 1000 / 8000);
+    $display("cycles with valid and no ready in the window: AR %0d, AW %0d, W %0d", driver.ar_stalls, driver.aw_stalls,
+             driver.w_stalls);
+    $display("FIGURE lines_per_kcycle %0d", figure);
+    gen_on = 0;
+    if (figure < 995)
+      fail($sformatf("%0d lines per 1000 cycles, the specification asks for at least 995", figure));
+    drain(4000);
+  endtask
+
+  task automatic run_latency();
+    int        sample;
+    bit [5:0]  home_bank[8];
+    bit [13:0] home_row[8];
+
+    // every pseudo-channel comes back to two banks and one row, which idle precharge must have closed in between
+    for (int g = 0; g < 8; g++) begin
+      home_bank[g] = 6'($urandom);
+      home_row[g] = 14'($urandom);
+    end
+    sample = 0;
+    cycles(200);
+    while (!latency.complete() && sample < 400) begin
+      int             bin;
+      bit             write;
+      bit             far;
+      int             phase;
+      bit [2:0]       pc;
+      bit [27:0]      line;
+      mcp_axi_request request;
+
+      // next bin without a sample
+      bin = sample % 32;
+      for (int step = 0; step < 32; step++) begin
+        int candidate;
+        candidate = (sample + step) % 32;
+        if (latency.samples[candidate % 2][(candidate / 2) % 2][candidate / 4] == 0) begin
+          bin = candidate;
+          break;
+        end
+      end
+      write = bin % 2;
+      far = (bin / 2) % 2;
+      phase = bin / 4;
+      pc = {far ? ($urandom_range(1) ? 2'd0 : 2'd3) : ($urandom_range(1) ? 2'd1 : 2'd2), 1'($urandom_range(1))};
+      home_bank[pc] = ~home_bank[pc];
+      line = mcp_ref_model::line_at(pc, home_bank[pc], home_row[pc], 5'($urandom));
+      // valid rises one edge after the push, and the handshake edge starts the measured phase
+      while (device.phase(cycle + 2) != phase)
+        cycles(1);
+      if (write)
+        request = driver.write(8'(sample), mcp_ref_model::address_of(line), mcp_axi_driver::random_line());
+      else
+        request = driver.read(8'(sample), mcp_ref_model::address_of(line));
+      latency.watch(request);
+      wait_done(request, 2000);
+      cycles(50);
+      sample++;
+    end
+    latency.report();
+    $display("FIGURE issue_latency_cycles %0d", latency.worst_all);
+    if (!latency.complete())
+      fail("latency not measured in every phase for reads and writes, near and far");
+  endtask
+
+  task automatic run_order();
+    for (int round = 0; round < 16; round++) begin
+      bit [2:0]       pc;
+      bit [5:0]       bank;
+      bit [13:0]      row;
+      bit [27:0]      line;
+      bit [511:0]     data;
+      mcp_axi_request first;
+      mcp_axi_request second;
+      mcp_axi_request check;
+
+      pc = 3'(round);
+      bank = 6'($urandom);
+      row = 14'($urandom);
+      line = mcp_ref_model::line_at(pc, bank, row, 5'($urandom));
+
+      // open the row, then queue writes on the same pseudo-channel
+      void'(driver.read(8'(1), mcp_ref_model::address_of(mcp_ref_model::line_at(pc, bank, row, 5'(line[7:3] + 1)))));
+      for (int i = 0; i < 6; i++)
+        void'(driver.write(8'(2 + i), mcp_ref_model::address_of(mcp_ref_model::line_at(pc, 6'(bank + 1 + i), 14'($urandom),
+                                                                                        5'($urandom))),
+                           mcp_axi_driver::random_line()));
+      data = mcp_axi_driver::random_line();
+      first = driver.write(8'(10), mcp_ref_model::address_of(line), data);
+      wait_done(first, 2000);
+
+      // read right after B
+      check = driver.read(8'(11), mcp_ref_model::address_of(line));
+      wait_done(check, 2000);
+
+      // write and read in flight together, then two writes on one ID, which keep their order
+      void'(driver.write(8'(12), mcp_ref_model::address_of(line), mcp_axi_driver::random_line()));
+      void'(driver.read(8'(13), mcp_ref_model::address_of(line)));
+      first = driver.write(8'(14), mcp_ref_model::address_of(line), mcp_axi_driver::random_line());
+      second = driver.write(8'(14), mcp_ref_model::address_of(line), mcp_axi_driver::random_line());
+      wait_done(first, 2000);
+      wait_done(second, 2000);
+      check = driver.read(8'(16), mcp_ref_model::address_of(line));
+      wait_done(check, 2000);
+    end
+
+    // on every pseudo-channel, a write to another row of a bank, one row bit apart, while a read holds the row open
+    for (int bit_index = 0; bit_index < 14; bit_index++) begin
+      mcp_axi_request writes[8];
+      mcp_axi_request reads[8];
+      bit [27:0]      conflict[8];
+
+      for (int g = 0; g < 8; g++) begin
+        bit [5:0]  bank;
+        bit [13:0] row;
+        bank = 6'($urandom);
+        row = 14'($urandom);
+        conflict[g] = mcp_ref_model::line_at(3'(g), bank, row ^ (14'd1 << bit_index), 5'($urandom));
+        void'(driver.read(8'(20 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank, row,
+                                                                                        5'($urandom)))));
+        writes[g] = driver.write(8'(30 + g), mcp_ref_model::address_of(conflict[g]), mcp_axi_driver::random_line());
+      end
+      for (int g = 0; g < 8; g++)
+        wait_done(writes[g], 2000);
+      for (int g = 0; g < 8; g++)
+        reads[g] = driver.read(8'(40 + g), mcp_ref_model::address_of(conflict[g]));
+      for (int g = 0; g < 8; g++)
+        wait_done(reads[g], 2000);
+    end
+    drain(2000);
+  endtask
+
+  task automatic run_backpressure();
+    fill_pool(64);
+    gen_rate = 1000;
+    gen_pool_percent = 30;
+    gen_ids = 24;
+    gen_on = 1;
+    // stalls long enough to fill the write stores (32 lines) and the read slots (64 lines) of every pseudo-channel
+    driver.r_ready_rate = $urandom_range(80, 20);
+    driver.b_ready_rate = $urandom_range(80, 20);
+    cycles(300);
+    driver.b_ready_rate = 0;
+    cycles(700);
+    driver.b_ready_rate = $urandom_range(80, 20);
+    cycles(300);
+    driver.r_ready_rate = 0;
+    cycles(1100);
+    driver.r_ready_rate = 20;
+    driver.b_ready_rate = 20;
+    cycles(300);
+    gen_on = 0;
+    driver.r_ready_rate = 50;
+    driver.b_ready_rate = 50;
+    drain(4000);
+  endtask
+
+  task automatic run_errors();
+    fill_pool(32);
+    gen_rate = 700;
+    gen_pool_percent = 40;
+    gen_error_percent = 50;
+    gen_ids = 4;
+    gen_on = 1;
+    driver.ar_rate = 70;
+    driver.aw_rate = 70;
+    driver.w_rate = 60;
+    driver.r_ready_rate = 80;
+    driver.b_ready_rate = 80;
+    cycles(3000);
+    gen_on = 0;
+    drain(4000);
+  endtask
+
+  task automatic run_linkdrop();
+    fill_pool(64);
+    gen_rate = 500;
+    gen_pool_percent = 40;
+    gen_ids = 32;
+    gen_on = 1;
+    driver.r_ready_rate = 70;
+    driver.b_ready_rate = 70;
+    device.drop_permille = 20;
+    device.drops_left = 8;
+    cycles(1500);
+
+    @(negedge clk);
+    d2d_link_up = 0;
+    $display("cycle %0d: d2d_link_up low", cycle);
+    cycles(400);
+    @(negedge clk);
+    d2d_link_up = 1;
+    $display("cycle %0d: d2d_link_up high", cycle);
+    cycles(1);
+    wait_startup(cycle);
+
+    device.drops_left = 8;
+    cycles(1500);
+    gen_on = 0;
+    drain(4000);
+    if (device.drops == 0)
+      fail("no inbound flit was left out");
+    if (model.lost_left() > 0)
+      fail($sformatf("%0d lines left out by the device did not end in SLVERR", model.lost_left()));
+  endtask
+
+  task automatic run_core_reset();
+    mcp_axi_request read_first;
+    mcp_axi_request write_first;
+    longint         release_cycle;
+    longint         last_refresh;
+    longint         last_wbclr;
+    int             waited;
+
+    fill_pool(64);
+    gen_rate = 600;
+    gen_pool_percent = 40;
+    gen_ids = 32;
+    gen_on = 1;
+    cycles(1500);
+
+    // reset right behind a refresh so that start-up must wait it out
+    last_refresh = device.refpb_cycle[0];
+    waited = 0;
+    while (device.refpb_cycle[0] == last_refresh && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    gen_on = 0;
+    core_reset_assert();
+
+    // an access waits through reset and start-up and is taken in the first cycle the port opens
+    cycles(2);
+    read_first = driver.read(8'(40), mcp_ref_model::address_of(pool[0]));
+    write_first = driver.write(8'(41), mcp_ref_model::address_of(pool[1]), mcp_axi_driver::random_line());
+    cycles(14);
+    core_reset_release();
+    release_cycle = cycle;
+    wait_startup(release_cycle);
+    wait_done(read_first, 2000);
+    wait_done(write_first, 2000);
+    last_wbclr = 0;
+    for (int g = 0; g < 8; g++)
+      if (device.wbclr_cycle[g] > last_wbclr)
+        last_wbclr = device.wbclr_cycle[g];
+    if (read_first.accept_cycle <= last_wbclr || write_first.accept_cycle <= last_wbclr)
+      fail($sformatf("request taken in cycle %0d or %0d, before start-up sent its last WBCLR in cycle %0d",
+                     read_first.accept_cycle, write_first.accept_cycle, last_wbclr));
+    $display("core reset released in cycle %0d, first requests taken in cycles %0d and %0d", release_cycle,
+             read_first.accept_cycle, write_first.accept_cycle);
+
+    gen_on = 1;
+    cycles(1500);
+    gen_on = 0;
+    drain(4000);
+  endtask
+
+  task automatic run_ring_reset();
+    longint start;
+
+    write_link_settings();
+    core_reset(16);
+    start = cycle;
+    wait_startup(start);
+
+    fill_pool(64);
+    gen_rate = 500;
+    gen_pool_percent = 40;
+    gen_ids = 32;
+    gen_on = 1;
+    cycles(800);
+
+    // reset the ring with a frame in flight
+    ring.send(mcp_ring_driver::OP_READ, 3'd4, 8'h00, 16'h0);
+    ring_cycles(3);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    ring_in_reset = 1;
+    ring_cycles(6);
+    ring.clear();
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_in_reset = 0;
+    ring_reset_edges = 0;
+
+    // the two-flop synchronizer releases the ring at the second edge, and the first byte is driven at that edge
+    ring_cycles(1);
+    ring_expect(3'd4, 8'h00, 16'h4d13);
+    for (int k = 0; k < 4; k++) begin
+      ring_expect(3'(1 + k), 8'h01, 16'd24);
+      ring_expect(3'(1 + k), 8'h02, 16'd56);
+    end
+    ring_expect(3'd0, 8'h00, 16'h4d00);
+
+    cycles(1000);
+    gen_on = 0;
+    drain(4000);
+  endtask
+
+  task automatic run_mbist();
+    bit [15:0] status[5];
+    bit        done;
+    int        polls;
+
+    // the memory link stays down while the macros are under test, since nothing refreshes the device
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+
+    ring_expect(3'd0, 8'h00, 16'h4d00);
+    for (int s = 1; s < 5; s++)
+      ring_expect(3'(s), 8'h00, 16'(16'h4d10 + s - 1));
+    for (int s = 0; s < 5; s++)
+      ring_expect(3'(s), 8'h04, 16'h0000);
+    mbist_en = 1;
+    ring_cycles(4);
+    for (int s = 0; s < 5; s++)
+      ring_write(3'(s), 8'h03, 16'h0001);
+
+    done = 0;
+    polls = 0;
+    while (!done && polls < 800) begin
+      bit [15:0] value;
+      ring_cycles(50);
+      done = 1;
+      for (int s = 0; s < 5; s++) begin
+        ring_access(mcp_ring_driver::OP_READ, 3'(s), 8'h04, 16'h0, value);
+        status[s] = value;
+        done &= value[0];
+      end
+      polls++;
+    end
+    for (int s = 0; s < 5; s++) begin
+      $display("station %0d MBIST_STATUS %h", s, status[s]);
+      if (status[s] != 16'h0003)
+        fail($sformatf("station %0d MBIST_STATUS %h, expected done and pass with no failing macro", s, status[s]));
+    end
+    ring_write(3'd0, 8'h03, 16'h0000);
+    mbist_en = 0;
+  endtask
+
+  task automatic run_shift();
+    checks_on = 0;
+    @(negedge clk);
+    test_mode = 1;
+    scan_en = 1;
+    clk_run = 0;
+    #10ns;
+    scan_run = 1;
+    for (int shift = 0; shift < 400; shift++) begin
+      @(posedge scan_clk[0]);
+      #625ps;
+      scan_in = {$urandom, $urandom};
+      if (shift > 8 && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bid, axi_bresp, axi_rvalid,
+                                   axi_rid, axi_rresp, axi_rlast, axi_rdata, d2d_tx_flit, d2d_tx_valid, ring_out_valid,
+                                   ring_out_data, scan_out}))
+        fail($sformatf("shift cycle %0d: unknown value on an output", shift));
+    end
+    scan_run = 0;
+    #10ns;
+    scan_en = 0;
+    test_mode = 0;
+  endtask
+
+  task automatic run_settings();
+    longint start;
+
+    // lines written under the reset settings
+    fill_pool(96);
+    gen_rate = 400;
+    gen_read_percent = 20;
+    gen_pool_percent = 100;
+    gen_ids = 32;
+    gen_on = 1;
+    cycles(1000);
+    gen_on = 0;
+    drain(4000);
+
+    write_link_settings();
+    core_reset(16);
+    start = cycle;
+    wait_startup(start);
+
+    foreach (pool[i])
+      void'(driver.read(8'(i), mcp_ref_model::address_of(pool[i])));
+    drain(4000);
+    gen_read_percent = 50;
+    gen_pool_percent = 50;
+    gen_on = 1;
+    cycles(1000);
+    gen_on = 0;
+    drain(4000);
+  endtask
+
+  task automatic run_starve();
+    bit [2:0]       read_pc;
+    bit [2:0]       write_pc;
+    bit [5:0]       read_bank;
+    bit [5:0]       write_bank;
+    bit [13:0]      hot_row;
+    mcp_axi_request old_read;
+    mcp_axi_request old_write;
+    longint         stream_end;
+
+    read_pc = 3'($urandom);
+    write_pc = read_pc ^ 3'd5;
+    read_bank = 6'($urandom);
+    write_bank = 6'($urandom);
+    hot_row = 14'($urandom);
+
+    // row hits from one id on each pseudo-channel, with an older request to another row behind them
+    for (int step = 0; step < 800; step++) begin
+      if (driver.ar_queue.size() < 4)
+        void'(driver.read(8'd60, mcp_ref_model::address_of(mcp_ref_model::line_at(read_pc, read_bank, hot_row,
+                                                                                    5'($urandom)))));
+      if (driver.aw_queue.size() < 4)
+        void'(driver.write(8'd61, mcp_ref_model::address_of(mcp_ref_model::line_at(write_pc, write_bank, hot_row,
+                                                                                     5'($urandom))),
+                           mcp_axi_driver::random_line()));
+      if (step == 50) begin
+        old_read = driver.read(8'd62, mcp_ref_model::address_of(mcp_ref_model::line_at(read_pc, read_bank,
+                                                                                      14'(hot_row + 1), 5'd0)));
+        old_write = driver.write(8'd63, mcp_ref_model::address_of(mcp_ref_model::line_at(write_pc, write_bank,
+                                                                                        14'(hot_row + 1), 5'd0)),
+                                 mcp_axi_driver::random_line());
+      end
+      cycles(4);
+    end
+    stream_end = cycle;
+    if (old_read.done_cycle < 0 || old_write.done_cycle < 0)
+      fail($sformatf("the older read (done %0d) or write (done %0d) to another row waited for the whole row-hit stream",
+                     old_read.done_cycle, old_write.done_cycle));
+    else
+      $display("older read answered after %0d cycles, older write after %0d cycles",
+               old_read.done_cycle - old_read.accept_cycle, old_write.done_cycle - old_write.accept_cycle);
+    drain(4000);
+  endtask
+
+  task automatic run_xcheck();
+    fill_pool(16);
+    gen_rate = 300;
+    gen_pool_percent = 50;
+    gen_error_percent = 20;
+    gen_ids = 8;
+    gen_on = 1;
+    cycles(400);
+    gen_on = 0;
+    drain(2000);
+  endtask
+
+  // watchdog
+  initial begin
+    int limit_us;
+    limit_us = 50;
+    if ($test$plusargs("test=mbist"))
+      limit_us = 80;
+    #(limit_us * 1us);
+    $display("BENCH ERROR watchdog: run still going after %0d us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int total;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    model = new();
+    device = new(model);
+    scoreboard = new(model);
+    driver = new(scoreboard);
+    ring = new();
+    latency = new(device);
+    $display("run %s, clk period %0.3f ns", test, period_ns);
+
+    bring_up();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "order": run_order();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "linkdrop": run_linkdrop();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "mbist": run_mbist();
+      "shift": run_shift();
+      "settings": run_settings();
+      "starve": run_starve();
+      "xcheck": run_xcheck();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+
+    total = errors + device.errors + scoreboard.errors + ring.errors + latency.errors;
+    $display("cycles %0d, device commands %0d (RD %0d, WR %0d, REFPB %0d), lines in %0d, responses %0d", cycle,
+             device.commands, device.reads, device.writes, device.refreshes, device.lines_in, scoreboard.lines_done);
+    $display("errors: bench %0d, device %0d, scoreboard %0d, ring %0d, latency %0d", errors, device.errors,
+             scoreboard.errors, ring.errors, latency.errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
