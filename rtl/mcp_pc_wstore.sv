@@ -76,7 +76,7 @@ module mcp_pc_wstore
   logic              hi_clk;
   logic [WORD_W-1:0] hi_data;
 
-  logic [LINES-1:0]  cfree;
+  logic [CBUF_ENTRIES-1:0] cfree;
   logic [4:0]        fill;
   logic              release_valid [FREE_DELAY];
   logic [4:0]        release_cidx [FREE_DELAY];
@@ -91,16 +91,10 @@ module mcp_pc_wstore
   logic              read_join_q;
   logic [4:0]        read_line_q;
   logic [4:0]        read_cidx_q;
-  logic              word_clk;
-  logic [WORD_W-1:0] word;
-  logic              word_valid;
-  logic              word_join;
-  logic [4:0]        word_line;
-  logic [4:0]        word_cidx;
 
   logic [ACC_W-1:0]  acc;
   logic [ACC_W-1:0]  acc_next;
-  logic [ACC_W-1:0]  merged;
+  logic [ACC_W-1:0]  joined;
   logic [ACC_W-1:0]  word_shifted;
   logic              acc_load;
   logic              acc_clk;
@@ -112,14 +106,14 @@ module mcp_pc_wstore
   logic              second_valid;
   logic [4:0]        second_line;
   logic [4:0]        second_cidx;
-  logic [9:0]        count_added;
-  logic              head_valid_added;
-  logic [4:0]        head_line_added;
-  logic [4:0]        head_cidx_added;
-  logic [9:0]        head_left_added;
-  logic              second_valid_added;
-  logic [4:0]        second_line_added;
-  logic [4:0]        second_cidx_added;
+  logic [9:0]        count_sent;
+  logic              head_valid_sent;
+  logic [4:0]        head_line_sent;
+  logic [4:0]        head_cidx_sent;
+  logic [9:0]        head_left_sent;
+  logic              second_valid_sent;
+  logic [4:0]        second_line_sent;
+  logic [4:0]        second_cidx_sent;
   logic [9:0]        count_next;
   logic              head_valid_next;
   logic [4:0]        head_line_next;
@@ -128,9 +122,6 @@ module mcp_pc_wstore
   logic              second_valid_next;
   logic [4:0]        second_line_next;
   logic [4:0]        second_cidx_next;
-  logic [9:0]        count_ahead;
-  logic              head_valid_ahead;
-  logic [9:0]        head_left_ahead;
   logic              full;
   logic              head_ends;
   logic              send;
@@ -288,8 +279,8 @@ module mcp_pc_wstore
   // fetch one store word every other cycle for the field stream
   assign avail_count = written - launch;
   assign avail = avail_count != 6'd0 && (!avail_count[5] || avail_count[4:0] == 5'd0);
-  assign room = count_added <= FIELD_BITS;
-  assign join_ok = avail && cfree[fill] && !second_valid_added;
+  assign room = count <= FIELD_BITS;
+  assign join_ok = avail && cfree[fill] && !second_valid;
   assign read_go = pc_ready && !read_q && room && !ins_valid && !hi_pending && (fetch_hi || join_ok) && !skip;
 
   // nothing leaves before start-up has cleared the chiplet buffer, and a line dropped with an error is passed over
@@ -329,36 +320,11 @@ module mcp_pc_wstore
     end
   end
 
-  mcp_icg u_word_icg (
-    .clk     (clk),
-    .en      (read_q),
-    .test_en (scan_en),
-    .gclk    (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word <= macro_rdata;
-  end
-
-  // a fetched word is appended in the cycle after its capture, also in a turn cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      word_valid <= 1'b0;
-      word_join <= 1'b0;
-      word_line <= 5'd0;
-      word_cidx <= 5'd0;
-    end else begin
-      word_valid <= read_q;
-      word_join <= read_join_q;
-      word_line <= read_line_q;
-      word_cidx <= read_cidx_q;
-    end
-  end
-
-  // field of the own turn, with its conditions registered a cycle ahead
+  // field of the own turn, read from the stream registers with its conditions registered a cycle ahead
   assign field_valid = turn && send;
-  assign field = {next_line, merged[FIELD_DATA_W-1:0]};
+  assign field = {next_line, acc[FIELD_DATA_W-1:0]};
 
+  // a fetched word joins the stream in the cycle that it leaves the macro, behind the bits already held.
   // count is always even, so the shift takes count[9:1]. Two copies of it keep the select fanout down.
   for (genvar k = 0; k < SHIFT_COPIES; k++) begin : g_slice
     localparam int LOW = k * SLICE_W;
@@ -369,22 +335,25 @@ module mcp_pc_wstore
     logic [ACC_W-1:0] shifted;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign shifted = {{FIELD_DATA_W{1'b0}}, word} << {shift[k], 1'b0};
+    assign shifted = {{FIELD_DATA_W{1'b0}}, macro_rdata} << {shift[k], 1'b0};
     assign word_shifted[HIGH-1:LOW] = shifted[HIGH-1:LOW];
   end
 
-  assign merged = word_valid ? acc | word_shifted : acc;
+  assign joined = read_q ? acc | word_shifted : acc;
 
+  // a field that is not full ends the stream data, so a word fetched with it starts at bit 0
   always_comb begin
-    acc_next = merged;
+    acc_next = joined;
     if (flush) begin
       acc_next = '0;
+    end else if (field_valid && full) begin
+      acc_next = {{FIELD_DATA_W{1'b0}}, joined[ACC_W-1:FIELD_DATA_W]};
     end else if (field_valid) begin
-      acc_next = full ? {{FIELD_DATA_W{1'b0}}, merged[ACC_W-1:FIELD_DATA_W]} : '0;
+      acc_next = read_q ? {{FIELD_DATA_W{1'b0}}, macro_rdata} : '0;
     end
   end
 
-  assign acc_load = flush || field_valid || word_valid || !rst_n;
+  assign acc_load = flush || field_valid || read_q || !rst_n;
 
   mcp_icg u_acc_icg (
     .clk     (clk),
@@ -401,63 +370,52 @@ module mcp_pc_wstore
     end
   end
 
-  // stream state: the word of this cycle goes in first, then the field of the turn goes out
+  // stream state: the field of the turn goes out first, then the fetched word comes in
   always_comb begin
-    count_added = count + (word_valid ? 10'(WORD_W) : 10'd0);
-    head_valid_added = head_valid;
-    head_line_added = head_line;
-    head_cidx_added = head_cidx;
-    head_left_added = head_left;
-    second_valid_added = second_valid;
-    second_line_added = second_line;
-    second_cidx_added = second_cidx;
-    if (word_valid && word_join && !head_valid) begin
-      head_valid_added = 1'b1;
-      head_line_added = word_line;
-      head_cidx_added = word_cidx;
-      head_left_added = LINE_BITS;
-    end else if (word_valid && word_join) begin
-      second_valid_added = 1'b1;
-      second_line_added = word_line;
-      second_cidx_added = word_cidx;
-    end
-  end
-
-  always_comb begin
-    count_next = count_added;
-    head_valid_next = head_valid_added;
-    head_line_next = head_line_added;
-    head_cidx_next = head_cidx_added;
-    head_left_next = head_left_added;
-    second_valid_next = second_valid_added;
-    second_line_next = second_line_added;
-    second_cidx_next = second_cidx_added;
+    count_sent = count;
+    head_valid_sent = head_valid;
+    head_line_sent = head_line;
+    head_cidx_sent = head_cidx;
+    head_left_sent = head_left;
+    second_valid_sent = second_valid;
+    second_line_sent = second_line;
+    second_cidx_sent = second_cidx;
     if (flush) begin
-      count_next = 10'd0;
-      head_valid_next = 1'b0;
-      second_valid_next = 1'b0;
+      count_sent = 10'd0;
+      head_valid_sent = 1'b0;
+      second_valid_sent = 1'b0;
     end else if (field_valid) begin
-      count_next = full ? count_added - FIELD_BITS : 10'd0;
+      count_sent = full ? count - FIELD_BITS : 10'd0;
       if (!head_ends) begin
-        head_left_next = head_left_added - FIELD_BITS;
+        head_left_sent = head_left - FIELD_BITS;
       end else begin
-        head_valid_next = second_valid_added;
-        head_line_next = second_line_added;
-        head_cidx_next = second_cidx_added;
-        head_left_next = head_left_added + LINE_BITS - FIELD_BITS;
-        second_valid_next = 1'b0;
+        head_valid_sent = second_valid;
+        head_line_sent = second_line;
+        head_cidx_sent = second_cidx;
+        head_left_sent = head_left + LINE_BITS - FIELD_BITS;
+        second_valid_sent = 1'b0;
       end
     end
   end
 
-  // the turn conditions of the next cycle take in the word that will be appended then
   always_comb begin
-    count_ahead = count_next + (read_q && !flush ? 10'(WORD_W) : 10'd0);
-    head_valid_ahead = head_valid_next;
-    head_left_ahead = head_left_next;
-    if (read_q && !flush && read_join_q && !head_valid_next) begin
-      head_valid_ahead = 1'b1;
-      head_left_ahead = LINE_BITS;
+    count_next = count_sent + (read_q && !flush ? 10'(WORD_W) : 10'd0);
+    head_valid_next = head_valid_sent;
+    head_line_next = head_line_sent;
+    head_cidx_next = head_cidx_sent;
+    head_left_next = head_left_sent;
+    second_valid_next = second_valid_sent;
+    second_line_next = second_line_sent;
+    second_cidx_next = second_cidx_sent;
+    if (read_q && !flush && read_join_q && !head_valid_sent) begin
+      head_valid_next = 1'b1;
+      head_line_next = read_line_q;
+      head_cidx_next = read_cidx_q;
+      head_left_next = LINE_BITS;
+    end else if (read_q && !flush && read_join_q) begin
+      second_valid_next = 1'b1;
+      second_line_next = read_line_q;
+      second_cidx_next = read_cidx_q;
     end
   end
 
@@ -487,10 +445,10 @@ module mcp_pc_wstore
       second_valid <= second_valid_next;
       second_line <= second_line_next;
       second_cidx <= second_cidx_next;
-      full <= count_ahead >= FIELD_BITS;
-      head_ends <= head_left_ahead <= FIELD_BITS;
-      send <= head_valid_ahead && (count_ahead >= FIELD_BITS || (head_left_ahead <= FIELD_BITS && count_ahead == head_left_ahead));
-      next_line <= count_ahead >= FIELD_BITS && head_left_ahead < FIELD_BITS;
+      full <= count_next >= FIELD_BITS;
+      head_ends <= head_left_next <= FIELD_BITS;
+      send <= head_valid_next && (count_next >= FIELD_BITS || (head_left_next <= FIELD_BITS && count_next == head_left_next));
+      next_line <= count_next >= FIELD_BITS && head_left_next < FIELD_BITS;
       for (int k = 0; k < SHIFT_COPIES; k++) begin
         shift[k] <= count_next[9:1];
       end
@@ -504,8 +462,8 @@ module mcp_pc_wstore
       wsent_cidx <= 5'd0;
     end else begin
       wsent_valid <= field_valid && head_ends;
-      wsent_line <= head_line_added;
-      wsent_cidx <= head_cidx_added;
+      wsent_line <= head_line;
+      wsent_cidx <= head_cidx;
     end
   end
 
