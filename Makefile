@@ -5,6 +5,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/own.mk
 
 SIGNOFF ?= signoff
 LEVELS := mcp_channel mcp_top
@@ -33,11 +34,12 @@ flow-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_place.odb)
 		scripts/check_slack.sh $$level $(BUILD)/$$level/reports/2_place.rpt signoff/pending || exit 1; \
 	done
 
-# every level through the whole command
+# every level through the whole command, then the project's own checks
 signoff: route
 	@for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level; \
 	done
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,142 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report [file join $::env(REPORT_DIR) flat_${mode}_${corner}.rpt]
+set skew_limit 15.0
+set failures {}
+set_thread_count $::env(THREADS)
+file mkdir $::env(REPORT_DIR)
+
+# libraries of the corner
+# The memories have typical views only, which the mode's SDC derates.
+set corner_tag [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {R L SL} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_$release
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# both levels from their final netlists, the partition as a module
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier mcp_top
+set partitions [get_cells -filter "ref_name == mcp_channel" *]
+if {[llength $partitions] != 4} {
+  error "expected 4 partition copies, found [llength $partitions]"
+}
+
+# parasitics of each level, the partition's once a copy
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
+}
+
+# drivers that neither file annotates may only be those without loads (unused adder and buffer outputs)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  error "cannot read the parasitic annotation report"
+}
+set loaded_unannotated 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]]} {
+    incr loaded_unannotated
+  }
+}
+if {$loaded_unannotated} {
+  lappend failures "$loaded_unannotated loaded nets without parasitics"
+}
+
+# constraints of the mode
+set ::clock_tree_built 1
+read_sdc [file join $::env(SDC_DIR) $mode.sdc]
+set_propagated_clock [all_clocks]
+
+# slack
+set stream [open $report w]
+puts $stream "flat timing of mcp_top with [llength $partitions] partitions, mode $mode, corner $corner"
+puts $stream "drivers without parasitics: $unannotated, of which $loaded_unannotated have loads"
+set summary {}
+foreach {side delay} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $delay]
+  set failing [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  set worst_ps [expr {$worst * 1e12}]
+  lappend summary [format "%s %+.1f ps (%d failing ends)" $side $worst_ps [llength $failing]]
+  if {$worst < 0} {
+    lappend failures "$side [format %.1f $worst_ps] ps"
+  }
+  puts $stream "\n$side: worst [format %.1f $worst_ps] ps, [llength $failing] failing ends"
+  close $stream
+  report_checks -path_delay $delay -format end -group_path_count 20 >> $report
+  report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} >> $report
+  set stream [open $report a]
+}
+
+# skew across the boundaries
+# Each end reached through a partition pin is taken with its worst hold path, and the clock arrivals at its
+# two registers are compared where both registers are on one clock and on different levels. In shift mode
+# neighbouring partitions are on different phases, so only the top and u_chan0 share a clock there.
+proc level_of {pin} {
+  if {[regexp {^(g_chan\[[0-9]+\]\.u_chan)/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+if {$corner eq "fast"} {
+  set worst [dict create top-partition {0.0 0 {}} partition-partition {0.0 0 {}}]
+  foreach partition $partitions {
+    set pins [get_pins -of_objects $partition -filter "direction != internal"]
+    foreach end [find_timing_paths -through $pins -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [get_property $end startpoint]
+      set finish [get_property $end endpoint]
+      if {[get_property $start is_port] || [get_property $finish is_port]} {
+        continue
+      }
+      set from [level_of $start]
+      set to [level_of $finish]
+      if {$from eq $to} {
+        continue
+      }
+      set launch_clock [get_property $end startpoint_clock]
+      set capture_clock [get_property $end endpoint_clock]
+      if {$launch_clock eq "" || [get_name $launch_clock] ne [get_name $capture_clock]} {
+        continue
+      }
+      set boundary [expr {"top" in [list $from $to] ? "top-partition" : "partition-partition"}]
+      lassign [dict get $worst $boundary] largest pairs pair
+      set skew [expr {abs([$end clk_skew]) * 1e12}]
+      if {$skew > $largest} {
+        set largest $skew
+        set pair "[get_full_name $start] -> [get_full_name $finish]"
+      }
+      dict set worst $boundary [list $largest [incr pairs] $pair]
+    }
+  }
+  dict for {boundary record} $worst {
+    lassign $record largest pairs pair
+    puts $stream "\n$boundary skew: worst [format %.1f $largest] ps over $pairs register pairs ($pair)"
+    lappend summary [format "%s skew %.1f ps over %d pairs" $boundary $largest $pairs]
+    if {$pairs == 0 && $mode ne "shift"} {
+      lappend failures "no $boundary register pair"
+    } elseif {$largest > $skew_limit} {
+      lappend failures "$boundary skew [format %.1f $largest] ps over $skew_limit ps"
+    }
+  }
+}
+close $stream
+
+set verdict [expr {[llength $failures] ? "FAIL: [join $failures {, }]" : "ok"}]
+puts [format "flat %-5s %-4s %s  %s" $mode $corner [join $summary {, }] $verdict]
+if {[llength $failures]} {
+  exit 1
+}

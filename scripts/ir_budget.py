@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+
+SCALE = 1.25
+LIMIT_PCT = 3.0
+
+
+def rail_drops(path):
+    with open(path) as stream:
+        report = json.load(stream)
+    check = report.get("checks", {}).get("ir")
+    if check is None:
+        raise ValueError(f"{path} has no ir check")
+    drops = {}
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
+        if not match:
+            continue
+        if item.get("status") == "error":
+            raise ValueError(f"{path}: {item['name']} did not run: {item.get('text', '')}")
+        value = re.match(r"\s*([0-9.eE+-]+) %", item.get("text", ""))
+        if not value:
+            raise ValueError(f"{path}: cannot read the drop in {item['name']}: {item.get('text', '')!r}")
+        drops[match.group(1)] = float(value.group(1))
+    if not drops:
+        raise ValueError(f"{path}: the ir check measured no rail")
+    figure = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
+    if figure is None or abs(figure - max(drops.values())) > 1e-6:
+        raise ValueError(f"{path}: ir_drop_pct {figure} does not match its rails {drops}")
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser(description="IR drop of the top and a partition added per rail")
+    parser.add_argument("--mode", action="append", nargs=3, metavar=("NAME", "TOP", "PARTITION"), required=True,
+                        help="a configuration with the report.json of each level")
+    arguments = parser.parse_args()
+
+    failed = False
+    print(f"{'mode':<7} {'rail':<5} {'top %':>7} {'partition %':>12} {'sum %':>7} {'x1.25 %':>8}  result")
+    for mode, top_path, partition_path in arguments.mode:
+        try:
+            top = rail_drops(top_path)
+            partition = rail_drops(partition_path)
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"{mode:<7} cannot run: {error}")
+            failed = True
+            continue
+        if top.keys() != partition.keys():
+            print(f"{mode:<7} rails differ: top {sorted(top)}, partition {sorted(partition)}")
+            failed = True
+            continue
+        for rail in sorted(top):
+            total = top[rail] + partition[rail]
+            scaled = SCALE * total
+            ok = scaled <= LIMIT_PCT
+            failed |= not ok
+            print(f"{mode:<7} {rail:<5} {top[rail]:7.3f} {partition[rail]:12.3f} {total:7.3f} {scaled:8.3f}  "
+                  f"{'ok' if ok else f'FAIL, over {LIMIT_PCT}%'}")
+
+    print("ir budget: " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
