@@ -4,7 +4,7 @@ Arcadel-MCP specification
 Arcadel-MCP is the host-side memory channel proxy for one memory chiplet. The
 server processor reaches its DRAM through four memory chiplets, and each
 die-to-die link has one of these blocks. The chiplet has no scheduler, so this
-block owns DRAM scheduling for its two channels. It takes 64-byte line
+block owns DRAM scheduling for the chiplet's four channels. It takes 64-byte line
 requests from the home agent on a 512-bit AXI4 port, queues them per
 pseudo-channel, and sends DRAM commands and write data in 512-bit flits to the
 die-to-die adapter. Every command is timed to arrive at the device on a cycle
@@ -22,12 +22,20 @@ shared buffers, the flit interface and the only reset synchronizers. The
 channel partition (``mcp_channel``) serves one channel as two pseudo-channels.
 It is hardened once and placed four times.
 
-============= ================= ========================== ==========================
-Level         Design name       Instances                  Estimate
-============= ================= ========================== ==========================
-top           ``mcp_top``       one                        32,000 cells, 5 macros
-partition     ``mcp_channel``   ``u_chan0`` to ``u_chan3`` 72,000 cells, 8 macros each
-============= ================= ========================== ==========================
+============= ================= ========================== ============== ============================
+Level         Design name       Instances                  First estimate Planned size
+============= ================= ========================== ============== ============================
+top           ``mcp_top``       one                        32,000 cells   63,000 cells, 5 macros
+partition     ``mcp_channel``   ``u_chan0`` to ``u_chan3`` 72,000 cells   101,000 cells, 8 macros each
+============= ================= ========================== ============== ============================
+
+The planned size follows the first full-size synthesis with
+``PCS_PER_CHANNEL`` = 2 (101,069 cells and 19,192 flops per partition, 62,827
+cells and 19,441 flops at the top, slow corner). The first estimate was low, and
+the planned size is corrected here rather than the design.
+The block then holds about 467,000 synthesized cells. Both levels stay below
+the 110,000 synthesized cells that the sign-off machine holds in one level,
+so the sizing parameter stays at 2.
 
 A partition learns its channel number from the strap port ``chan_id[1:0]``,
 which the top ties, because a hardened block is instantiated without

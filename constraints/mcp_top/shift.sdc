@@ -48,8 +48,10 @@ set_output_delay {*}$top -min 0 $d2d_out
 # its registers follow the level's shift clock here, and keep the functional share of half a period
 set_input_delay {*}$top -max 2500 [get_ports {ring_in_data* ring_in_valid}]
 set_input_delay {*}$top -min 0 [get_ports {ring_in_data* ring_in_valid}]
-set_output_delay {*}$top -max 2500 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay {*}$top -min 0 [get_ports {ring_out_data* ring_out_valid}]
+# the ring leaves through u_chan3's station, which shifts on phase 3
+set ring_last [at_mean_arrival scan_clk3]
+set_output_delay {*}$ring_last -max 2500 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay {*}$ring_last -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan chains
 # chains 0 to 15 shift on phase 0, and each further group of eight on the phase of its partition
