@@ -28,6 +28,11 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# the top's header queue, which the top-level bench instantiates around the partition
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
