@@ -10,29 +10,44 @@ include scripts/own.mk
 SIGNOFF ?= signoff
 LEVELS := mcp_channel mcp_top
 CHECK_DIR := $(BUILD)/check
+$(shell mkdir -p $(BUILD))
 
-.PHONY: test function early flow-slack signoff clean
+.PHONY: test function early flow-slack route-check signoff clean
 
-# what every landing runs
-test: function place layout-check chains early flow-slack
+# what every landing runs: the partition through routing and repair, the top as far as it closes
+test: function route-mcp_channel place-mcp_top layout-check chains early route-check flow-slack
 
-# lock, design and bench of the sign-off command at both levels
+# lock, design and bench of the sign-off command at both levels, with coverage and mutants at the top
+FUNCTION_CHECKS_mcp_top := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_mcp_channel := lock,design,bench
 function:
-	@for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CHECK_DIR)/function-$$level || exit 1; \
-	done
+	@$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(FUNCTION_CHECKS_$(level)) -j $(THREADS) \
+		--out $(CHECK_DIR)/function-$(level) > $(CHECK_DIR)-function-$(level).log 2>&1 & ) \
+	failed=0; \
+	for level in $(LEVELS); do wait -n || failed=1; done; \
+	cat $(CHECK_DIR)-function-*.log; \
+	exit $$failed
 
 # constraints and taps on the placed layout of each level
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_place.def)
 	@for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/2_place.def --out $(CHECK_DIR)/early-$$level || exit 1; \
-	done
+		$(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/2_place.def -j $(THREADS) \
+			--out $(CHECK_DIR)/early-$$level > $(CHECK_DIR)-early-$$level.log 2>&1 & \
+	done; \
+	failed=0; \
+	for level in $(LEVELS); do wait -n || failed=1; done; \
+	cat $(CHECK_DIR)-early-*.log; \
+	exit $$failed
 
-# placed slack at the slow corner against the open items
-flow-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_place.odb)
-	@for level in $(LEVELS); do \
-		scripts/check_slack.sh $$level $(BUILD)/$$level/reports/2_place.rpt signoff/pending || exit 1; \
-	done
+# slack and router violations of the last stage that CI reaches, against the open items
+SLACK_STAGE_mcp_channel := 5_eco
+SLACK_STAGE_mcp_top := 2_place
+flow-slack:
+	@$(foreach level,$(LEVELS),scripts/check_slack.sh $(level) $(BUILD)/$(level)/reports/$(SLACK_STAGE_$(level)).rpt \
+		signoff/pending && ) true
+
+route-check:
+	scripts/check_route.sh mcp_channel $(BUILD)/mcp_channel/reports/5_eco_drc.rpt signoff/pending
 
 # every level through the whole command, then the project's own checks
 signoff: route

@@ -11,7 +11,9 @@ set vt_flavours {R L SL}
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
-proc read_views {corner} {
+# Stages up to placement time the slow corner alone. The tree and the routed stages load the fast corner
+# as well, so that hold is repaired where it is worst.
+proc read_views {corners} {
   global platform_dir vt_flavours macro_masters level
 
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -21,24 +23,32 @@ proc read_views {corner} {
   foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
   }
-
-  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-  set lib_dir $platform_dir/lib/NLDM
-  foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
-    }
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
-  }
-
-  # the memories have typical views only
-  foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-  }
-
   if {$level eq "mcp_top"} {
     read_lef $::env(PARTITION_LEF)
-    read_liberty [string map [list CORNER $corner] $::env(PARTITION_LIB)]
+  }
+
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  set lib_dir $platform_dir/lib/NLDM
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt $vt_flavours {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$scene [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
+      }
+      read_liberty {*}$scene [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
+    }
+
+    # the memories have typical views only
+    foreach macro $macro_masters {
+      read_liberty {*}$scene $lib_dir/$macro.lib
+    }
+
+    if {$level eq "mcp_top"} {
+      read_liberty {*}$scene [string map [list CORNER $corner] $::env(PARTITION_LIB)]
+    }
   }
 }
 
@@ -47,20 +57,38 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  run_hook after_constraints
+}
+
+# Settings of the router that OpenROAD lacks come from an optional hook file, which defines procs named
+# hook_<point>. Options for a command come from hook_options.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {point args} {
+  if {[info procs ::hook_$point] ne ""} {
+    return [::hook_$point {*}$args]
+  }
+  return {}
+}
+
+proc tool_options {command} {
+  return [run_hook options $command]
 }
 
 proc load_netlist {} {
   global level
-  read_views slow
+  read_views {slow}
   read_verilog $::env(NETLIST)
   link_design $level
   read_constraints
 }
 
 # behind the clock tree the port budgets count from the mean clock arrival
-proc load_stage {stage {clocks ideal}} {
+proc load_stage {stage {clocks ideal} {corners slow}} {
   global build_dir
-  read_views slow
+  read_views $corners
   read_db [file join $build_dir $stage.odb]
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
@@ -68,6 +96,22 @@ proc load_stage {stage {clocks ideal}} {
   read_constraints
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
+  }
+}
+
+# Timing reads the extraction back from SPEF, once for each corner, since extraction alone leaves the
+# estimates in place.
+proc extract_and_read {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_extraction $spef
+}
+
+proc read_extraction {spef} {
+  foreach corner [corner_names] {
+    read_spef -corner $corner $spef
   }
 }
 
@@ -156,11 +200,58 @@ proc utilization_region {} {
   return [expr {$property eq "NULL" ? {} : [$property getValue]}]
 }
 
+proc corner_names {} {
+  return [lmap scene [sta::scenes] {$scene name}]
+}
+
+# hold buffers are the cells that hold repair named hold<N>
+proc hold_buffer_share {} {
+  set cells [std_cells]
+  set hold {}
+  foreach inst $cells {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend hold $inst
+    }
+  }
+  set total [area_of $cells]
+  return [list [llength $hold] [expr {$total > 0 ? [area_of $hold] / $total : 0.0}]]
+}
+
+# register clock-pin latency at each corner, midway between early and late, without the memories
+proc register_latency {clock} {
+  set summary {}
+  foreach corner [corner_names] {
+    set times {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+      }
+      lappend times [pin_latency $pin $corner]
+    }
+    set times [lsort -real [lsearch -all -inline -not $times {}]]
+    if {[llength $times]} {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend summary [format "%s %s latency %.1f to %.1f ps, mean %.1f ps" $clock $corner \
+        [lindex $times 0] [lindex $times end] $mean]
+    }
+  }
+  return $summary
+}
+
+proc pin_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return {}
+}
+
 # timing is reported only once the cells are placed
 proc report_stage {stage {region {}} {timing 1}} {
   global report_dir
   set file [file join $report_dir $stage.rpt]
   set util [core_utilization $region]
+  set lines {}
   if {$timing} {
     set wns [format "%.1f ps" [worst_slack -max]]
     set tns [format "%.1f ps" [total_negative_slack -max]]
@@ -168,16 +259,28 @@ proc report_stage {stage {region {}} {timing 1}} {
     set wns -
     set tns -
   }
-  set summary [format "%s: wns %s, tns %s, utilization %.1f%%, cells %d, slvt %.1f%%" \
-    $stage $wns $tns [expr {100 * $util}] [llength [std_cells]] [expr {100 * [slvt_share]}]]
-  puts $summary
+  lassign [hold_buffer_share] hold_count hold_share
+  lappend lines [format "%s: wns %s, tns %s, utilization %.1f%%, cells %d, slvt %.1f%%, hold buffers %d (%.2f%% of cell area)" \
+    $stage $wns $tns [expr {100 * $util}] [llength [std_cells]] [expr {100 * [slvt_share]}] $hold_count \
+    [expr {100 * $hold_share}]]
+  if {$timing} {
+    foreach corner [corner_names] {
+      lappend lines [format "%s: %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $stage $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+  }
   set channel [open $file w]
-  puts $channel $summary
+  foreach line $lines {
+    puts $line
+    puts $channel $line
+  }
   close $channel
   report_design_area >> $file
   if {$timing} {
     report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -format end >> $file
     report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {fanout cap slew} >> $file
+    report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -format end >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   }
 }

@@ -1,20 +1,24 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir $level setup.tcl]
 
-load_stage 3_cts propagated
+load_stage 3_cts propagated {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # global route and repair
 global_route -verbose
 estimate_parasitics -global_routing
+report_stage 4_global_route [utilization_region]
+global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[tool_options repair_hold]
 detailed_placement
-global_route -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 4_global_repair [utilization_region]
 
 # detailed route
-detailed_route -output_drc [file join $report_dir 4_route_drc.rpt]
+detailed_route -output_drc [file join $report_dir 4_route_drc.rpt] {*}[tool_options detailed_route]
 filler_placement $fill_cells
 global_connect
 
@@ -22,11 +26,6 @@ global_connect
 save_stage 4_route
 
 # extracted parasitics
-# Timing reads the extraction back from SPEF, since extraction alone leaves the estimates in place.
 set spef [file join $build_dir 4_route.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+extract_and_read $spef
 report_stage 4_route [utilization_region]
-report_check_types -min_delay -violators >> [file join $report_dir 4_route.rpt]

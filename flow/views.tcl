@@ -4,7 +4,6 @@ set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
 read_views $corner
 read_db [file join $build_dir $stage.odb]
-set clocked [expr {$stage ne "2_place"}]
 
 # views for the top
 # The driving cell of the clock port would be counted into every arc of the model, so the view is written
@@ -20,19 +19,14 @@ foreach line [split [regsub -all {\\\n} [read $source] { }] \n] {
 close $source
 close $copy
 
-# behind the tree the view carries the clock latency that the top balances against
-if {$clocked} {
-  set ::clock_tree_built 1
-}
+# the view carries the clock latency that the top balances against
+set ::clock_tree_built 1
 read_sdc $view_sdc
-if {$clocked} {
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef [file join $build_dir $stage.spef]
 
-set name [expr {$clocked ? "${level}_cts_$corner" : "${level}_$corner"}]
-write_timing_model -library_name $name -cell_name $level [file join $build_dir $name.lib]
-if {!$clocked && $corner eq "slow"} {
+write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build_dir ${level}_$corner.lib]
+if {$corner eq "slow"} {
   write_abstract_lef [file join $build_dir $level.lef]
 }

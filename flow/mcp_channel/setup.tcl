@@ -42,13 +42,22 @@ set scan_chain_limit 2500
 set scan_exclude {}
 
 # clock tree
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Clock buffers are LVT, which keeps the insertion delay and the share of it that varies with the derates low.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+set cts_max_skew 30
+set memory_clock_buffer BUFx4_ASAP7_75t_L
 set hold_margin 10
 
+# global route and ECO
+set route_hold_margin 10
+# Sign-off read the worst end 6.5 ps below the flow's own extraction, so the ECO aims 15 ps above it.
+set eco_setup_margin 15
+
 # routing
+set route_time_limit 1200
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

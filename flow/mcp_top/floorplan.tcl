@@ -145,6 +145,7 @@ foreach keepout $keepouts {
 
 # chain nets between partitions
 # These run straight across a channel that holds no cells, so the repairs must leave them without buffers.
+# The ring nets between partitions run along the strips instead and are buffered there.
 set straight 0
 foreach net [$block getNets] {
   set iterms [$net getITerms]
@@ -153,7 +154,7 @@ foreach net [$block getNets] {
   }
   set across 1
   foreach iterm $iterms {
-    if {[[[$iterm getInst] getMaster] getName] ne "mcp_channel"} {
+    if {[[[$iterm getInst] getMaster] getName] ne "mcp_channel" || ![string match {[ud][pn]_*} [[$iterm getMTerm] getName]]} {
       set across 0
       break
     }

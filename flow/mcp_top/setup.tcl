@@ -45,13 +45,32 @@ set scan_chain_limit 2500
 set scan_exclude {}
 
 # clock tree
-set cts_root_buffer BUFx12f_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Clock buffers are LVT, which keeps the insertion delay and the share of it that varies with the derates low.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-set hold_margin 10
+set cts_max_skew 30
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set hold_margin 5
+
+# partition clock balance
+set clock_root_clearance 15.0
+set branch_buffer BUFx12f_ASAP7_75t_L
+set branch_spacing 90.0
+set register_clock_roots {u_top_clkmux.u_mux}
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 10
+
+# global route and ECO
+# Hold is repaired to the bare limit on routed wires, and only at ends that miss it, since padding there
+# adds thousands of buffers to ends that already meet hold, and the d2d_rx inputs leave no room for it at SS.
+set route_hold_margin 0
+set hold_padding 0
+set eco_setup_margin 5
 
 # routing
+set route_time_limit 1200
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

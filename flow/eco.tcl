@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir $level setup.tcl]
+
+load_stage 4_route propagated {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+read_extraction [file join $build_dir 4_route.spef]
+
+# repair on extracted wires
+# The cells that the repair adds or resizes are placed among the fixed ones, and only their nets are
+# routed again.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}[tool_options repair_hold]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt] {*}[tool_options detailed_route]
+filler_placement $fill_cells
+global_connect
+save_stage 5_eco
+
+set spef [file join $build_dir 5_eco.spef]
+extract_and_read $spef
+report_stage 5_eco [utilization_region]
