@@ -19,6 +19,7 @@ class mcp_axi_request;
   int          beats_seen = 0;
   bit          lossy = 0;
   bit          failed = 0;
+  bit          open_at_drop = 0;
   int          serial = 0;
 
   function bit [27:0] line();

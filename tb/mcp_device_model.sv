@@ -79,10 +79,21 @@ class mcp_device_model;
   // memory image, write bursts in progress and read returns
   bit [511:0] memory[int];
   longint     burst_end[$];
+  longint     burst_tx[$];
   int         burst_pc[$];
   int         burst_entry[$];
   bit [27:0]  burst_line[$];
   bit [511:0] return_data[longint];
+  bit [27:0]  return_line[longint];
+  longint     return_tx[longint];
+  longint     last_wr_cycle;
+
+  // writes to memory that a link drop may still take back
+  longint     undo_tx[$];
+  int         undo_chan[$];
+  bit [27:0]  undo_line[$];
+  bit         undo_had[$];
+  bit [511:0] undo_data[$];
 
   // start-up progress and statistics
   longint     wbclr_cycle[8];
@@ -96,6 +107,15 @@ class mcp_device_model;
   int         drop_permille;
   int         drops;
   int         drops_left;
+  int         lost_writes;
+  int         chained_lines;
+  int         padded_lines;
+  int         refpb_count[8];
+
+  // column commands per line, and the cycle of the latest
+  int         rd_issued[int];
+  int         wr_issued[int];
+  longint     column_cycle[int];
 
   int         errors;
   mcp_ref_model model;
@@ -105,6 +125,7 @@ class mcp_device_model;
     link_up = 0;
     phase_origin = 0;
     link_down_cycle = NEVER;
+    last_wr_cycle = NEVER;
     commands = 0;
     reads = 0;
     writes = 0;
@@ -113,6 +134,9 @@ class mcp_device_model;
     drop_permille = 0;
     drops = 0;
     drops_left = 0;
+    lost_writes = 0;
+    chained_lines = 0;
+    padded_lines = 0;
     errors = 0;
     for (int g = 0; g < 8; g++) begin
       for (int b = 0; b < 64; b++) begin
@@ -189,14 +213,9 @@ class mcp_device_model;
         for (int b = 0; b < 64; b++)
           refresh_base[g][b] = cycle + link_latency[g / 2];
     end
-    if (!link_state && link_up) begin
-      link_down_cycle = cycle;
-      return_data.delete();
-      for (int g = 0; g < 8; g++) begin
-        in_line[g] = 0;
-        stream_ok[g] = 0;
-      end
-    end
+    // link_state is first low in the cycle after d2d_link_up fell at the pins
+    if (!link_state && link_up)
+      link_drop(cycle - 1);
     link_up = link_state;
 
     any_command = 0;
@@ -290,6 +309,10 @@ class mcp_device_model;
 
         line = mcp_ref_model::line_at(g, bank, open_row[g][bank], col);
         due = cycle + rd_return[chan];
+        return_line[due] = line;
+        return_tx[due] = cycle;
+        column_cycle[line] = cycle;
+        rd_issued[line] = rd_issued.exists(line) ? rd_issued[line] + 1 : 1;
         if (drops_left > 0 && $urandom_range(999) < drop_permille) begin
           drops++;
           drops_left--;
@@ -305,6 +328,7 @@ class mcp_device_model;
       end
 
       OP_WR: begin
+        bit [27:0] line;
         col = slot[13:9];
         index = slot[8:4];
         if (slot[3:0] != 0)
@@ -326,11 +350,16 @@ class mcp_device_model;
         writes++;
 
         burst_end.push_back(a + T_WL + T_BURST);
+        burst_tx.push_back(cycle);
         burst_pc.push_back(g);
         burst_entry.push_back(index);
-        burst_line.push_back(mcp_ref_model::line_at(g, bank, open_row[g][bank], col));
+        line = mcp_ref_model::line_at(g, bank, open_row[g][bank], col);
+        burst_line.push_back(line);
+        column_cycle[line] = cycle;
+        wr_issued[line] = wr_issued.exists(line) ? wr_issued[line] + 1 : 1;
         entry_state[g][index] = USED;
         entry_free_at[g][index] = a + T_WL + T_BURST;
+        last_wr_cycle = cycle;
       end
 
       OP_PRE: begin
@@ -359,6 +388,7 @@ class mcp_device_model;
           fail($sformatf("%s: REFPB %0d after REFPB of the same bank", where, a - t_refpb[g][bank]));
         t_refpb[g][bank] = a;
         refpb_cycle[g] = cycle;
+        refpb_count[g]++;
         refreshes++;
       end
 
@@ -428,8 +458,13 @@ class mcp_device_model;
       entry_done[g][e] = cycle;
       in_line[g] = 0;
       lines_in++;
-      if (offset == 318 || !bits[318])
+      if (offset == 318)
         break;
+      if (!bits[318]) begin
+        padded_lines++;
+        break;
+      end
+      chained_lines++;
       start_line(cycle, g);
     end
   endfunction
@@ -458,8 +493,16 @@ class mcp_device_model;
     i = 0;
     while (i < burst_end.size()) begin
       if (burst_end[i] <= cycle + link_latency[burst_pc[i] / 2]) begin
-        memory[burst_line[i]] = entry_data[burst_pc[i]][burst_entry[i]];
+        bit [27:0] line;
+        line = burst_line[i];
+        undo_tx.push_back(burst_tx[i]);
+        undo_chan.push_back(burst_pc[i] / 2);
+        undo_line.push_back(line);
+        undo_had.push_back(memory.exists(line));
+        undo_data.push_back(memory.exists(line) ? memory[line] : '0);
+        memory[line] = entry_data[burst_pc[i]][burst_entry[i]];
         burst_end.delete(i);
+        burst_tx.delete(i);
         burst_pc.delete(i);
         burst_entry.delete(i);
         burst_line.delete(i);
@@ -467,6 +510,80 @@ class mcp_device_model;
         i++;
       end
     end
+
+    // a WR that has arrived can no longer be lost
+    i = 0;
+    while (i < undo_tx.size()) begin
+      if (undo_tx[i] + link_latency[undo_chan[i]] < cycle) begin
+        undo_tx.delete(i);
+        undo_chan.delete(i);
+        undo_line.delete(i);
+        undo_had.delete(i);
+        undo_data.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
+  // the model applies commands when they leave d2d_tx_flit, in device time shifted by LINK_LATENCY. d2d_link_up
+  // low in drop_cycle loses every flit that would arrive in that cycle or later, so their writes are taken back
+  // newest first.
+  function void link_drop(longint drop_cycle);
+    int i;
+
+    link_down_cycle = drop_cycle + 1;
+    for (i = undo_tx.size() - 1; i >= 0; i--)
+      if (undo_tx[i] >= drop_cycle - link_latency[undo_chan[i]]) begin
+        if (undo_had[i])
+          memory[undo_line[i]] = undo_data[i];
+        else
+          memory.delete(undo_line[i]);
+        lost_writes++;
+        undo_tx.delete(i);
+        undo_chan.delete(i);
+        undo_line.delete(i);
+        undo_had.delete(i);
+        undo_data.delete(i);
+      end
+
+    i = 0;
+    while (i < burst_end.size()) begin
+      if (burst_tx[i] >= drop_cycle - link_latency[burst_pc[i] / 2]) begin
+        lost_writes++;
+        burst_end.delete(i);
+        burst_tx.delete(i);
+        burst_pc.delete(i);
+        burst_entry.delete(i);
+        burst_line.delete(i);
+      end else begin
+        i++;
+      end
+    end
+
+    // lines of RDs that reached the device still come back when the link is up again by their due cycle
+    foreach (return_tx[due])
+      if (return_tx[due] >= drop_cycle - link_latency[mcp_ref_model::pc_of(return_line[due]) / 2] &&
+          return_data.exists(due))
+        return_data.delete(due);
+
+    for (int g = 0; g < 8; g++) begin
+      in_line[g] = 0;
+      stream_ok[g] = 0;
+      started[g] = 0;
+    end
+  endfunction
+
+  // lines that RDs already sent wait for, by line, from the inbound cycle from_cycle on
+  function void lines_due(longint from_cycle, ref int waiting[int]);
+    waiting.delete();
+    foreach (return_line[due])
+      if (due >= from_cycle) begin
+        if (waiting.exists(return_line[due]))
+          waiting[return_line[due]]++;
+        else
+          waiting[return_line[due]] = 1;
+      end
   endfunction
 
   // one bank per pseudo-channel each cycle against the refresh limit
@@ -497,6 +614,10 @@ class mcp_device_model;
     end
     if (return_data.exists(cycle))
       return_data.delete(cycle);
+    if (return_line.exists(cycle)) begin
+      return_line.delete(cycle);
+      return_tx.delete(cycle);
+    end
   endfunction
 
 endclass

@@ -10,6 +10,13 @@ class mcp_ref_model;
   // read returns that the device left out, per line
   int lost[int];
 
+  // reads open at the last link drop that may still end OKAY, per line
+  int okay_left[int];
+
+  // good requests taken per line, each of which must reach the device exactly once
+  int reads_taken[int];
+  int writes_taken[int];
+
   // line address fields
   static function bit [2:0] pc_of(bit [27:0] line);
     return line[2:0] ^ line[10:8];
@@ -79,8 +86,15 @@ class mcp_ref_model;
   endfunction
 
   function void write_accepted(mcp_axi_request request);
-    if (request.good)
+    if (request.good) begin
       history[request.line()].push_back(request);
+      writes_taken[request.line()] = writes_taken.exists(request.line()) ? writes_taken[request.line()] + 1 : 1;
+    end
+  endfunction
+
+  function void read_accepted(mcp_axi_request request);
+    if (request.good)
+      reads_taken[request.line()] = reads_taken.exists(request.line()) ? reads_taken[request.line()] + 1 : 1;
   endfunction
 
   function void write_done(mcp_axi_request request, bit [1:0] resp, longint cycle);
@@ -91,8 +105,9 @@ class mcp_ref_model;
 
   // a write is ordered before a later request to its line once its B came before that request's handshake, or when
   // both are writes on one AXI ID. requests in flight together at the port take effect in either order, so a read may
-  // return any write that no ordered, surely earlier write has overwritten. a write answered close to a reset or a
-  // link drop may be lost and overwrites nothing.
+  // return any write that no ordered, surely earlier write has overwritten. a write answered OKAY has reached the
+  // device and one answered with an error has not, but a write still open at a core reset may land or not, so it
+  // overwrites nothing.
   function bit ordered(mcp_axi_request first, mcp_axi_request second);
     if (first.done_cycle >= 0 && first.done_cycle < second.accept_cycle)
       return 1;
@@ -130,13 +145,13 @@ class mcp_ref_model;
     end
   endfunction
 
-  // writes still open, or answered within margin cycles, may not have reached the device
-  function void mark_lossy(longint now, int margin);
+  // writes still open at a core reset may or may not reach the device
+  function void mark_lossy();
     foreach (history[line]) begin
       mcp_axi_request writes[$];
       writes = history[line];
       foreach (writes[j])
-        if (!writes[j].failed && (writes[j].done_cycle < 0 || writes[j].done_cycle >= now - margin))
+        if (writes[j].done_cycle < 0)
           writes[j].lossy = 1;
     end
   endfunction

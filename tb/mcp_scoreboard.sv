@@ -2,7 +2,6 @@ class mcp_scoreboard;
 
   localparam longint FOREVER = 64'h3fff_ffff_ffff_ffff;
   localparam int LINK_DOWN_MARGIN = 16;
-  localparam int LOSS_MARGIN = 8;
 
   mcp_ref_model   model;
   mcp_axi_request reads[256][$];
@@ -62,6 +61,7 @@ class mcp_scoreboard;
     request.accept_cycle = cycle;
     model.classify(request);
     link_rules(request, cycle);
+    model.read_accepted(request);
     reads[request.id].push_back(request);
     outstanding++;
   endfunction
@@ -88,6 +88,14 @@ class mcp_scoreboard;
     end
     request = reads[id][0];
     final_beat = request.beats_seen == request.len;
+
+    if (resp == 0 && request.good && request.open_at_drop) begin
+      if (model.okay_left.exists(request.line()) && model.okay_left[request.line()] > 0)
+        model.okay_left[request.line()]--;
+      else
+        fail($sformatf("cycle %0d: %s got OKAY, but every read of its line that was open at the link drop was still waiting for its line",
+                       cycle, request.describe()));
+    end
 
     if (resp == 2 && request.good && model.take_lost(request.line())) begin
       // the device left out this line's inbound flit
@@ -164,20 +172,33 @@ class mcp_scoreboard;
     b_held_resp = bresp;
   endfunction
 
-  function void link_change(longint cycle, bit up);
+  // waiting counts, per line, the RDs sent whose lines had not come back when the link fell. A read still waiting
+  // for its line ends SLVERR, so at most the others of its line may end OKAY.
+  function void link_change(longint cycle, bit up, ref int waiting[int]);
     link_up = up;
     if (!up) begin
       link_down_at = cycle;
       flexible_until = FOREVER;
+      model.okay_left.delete();
       for (int id = 0; id < 256; id++) begin
         for (int i = 0; i < reads[id].size(); i++)
-          if (reads[id][i].good)
+          if (reads[id][i].good) begin
+            bit [27:0] line;
+            line = reads[id][i].line();
             reads[id][i].allowed[2] = 1;
+            reads[id][i].open_at_drop = 1;
+            if (model.okay_left.exists(line))
+              model.okay_left[line]++;
+            else
+              model.okay_left[line] = 1;
+          end
         for (int i = 0; i < writes[id].size(); i++)
           if (writes[id][i].good)
             writes[id][i].allowed[2] = 1;
       end
-      model.mark_lossy(cycle, LOSS_MARGIN);
+      foreach (waiting[line])
+        if (model.okay_left.exists(line))
+          model.okay_left[line] -= waiting[line];
       model.lost.delete();
     end
   endfunction
@@ -191,7 +212,7 @@ class mcp_scoreboard;
     outstanding = 0;
     r_held = 0;
     b_held = 0;
-    model.mark_lossy(cycle, LOSS_MARGIN);
+    model.mark_lossy();
     model.lost.delete();
   endfunction
 

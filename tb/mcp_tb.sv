@@ -195,9 +195,19 @@ module mcp_tb;
 
   bit [511:0] rx_flit;
   bit         rx_valid;
+  int         lines_waiting[int];
 
   // outputs of the ending cycle, then inputs of the next
+  bit traffic_seeded = 0;
+
   always @(posedge clk) begin
+    // every process draws from its own generator, so this one takes the seed as well
+    if (!traffic_seeded) begin
+      traffic_seeded = 1;
+      if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
+    end
+
     if (checks_on) begin
       x_check();
       device.sample(cycle, link_seen, d2d_tx_flit, d2d_tx_valid);
@@ -223,8 +233,10 @@ module mcp_tb;
         driver.flush();
       end
     end
-    if (d2d_link_up != link_seen)
-      scoreboard.link_change(cycle, d2d_link_up);
+    if (d2d_link_up != link_seen) begin
+      device.lines_due(cycle + 1, lines_waiting);
+      scoreboard.link_change(cycle, d2d_link_up, lines_waiting);
+    end
     link_seen = d2d_link_up;
     cycle++;
     generate_traffic();
@@ -400,9 +412,10 @@ module mcp_tb;
       fail($sformatf("ring station %0d register %0d reads %h, expected %h", station, address, value, expected));
   endtask
 
-  // non-default link settings for every channel
+  // non-default link settings for every channel. The long read returns keep more than 20 reads waiting for their
+  // lines in a busy pseudo-channel.
   int new_latency[4] = '{30, 26, 31, 28};
-  int new_return[4] = '{75, 61, 77, 70};
+  int new_return[4] = '{140, 150, 130, 160};
 
   task automatic write_link_settings();
     for (int k = 0; k < 4; k++) begin
@@ -415,6 +428,40 @@ module mcp_tb;
       device.set_link(k, new_latency[k], new_return[k]);
   endtask
 
+  // with the link up all along, every good request reaches the device exactly once
+  function void check_issue_counts();
+    int wrong;
+    wrong = 0;
+    foreach (model.reads_taken[line])
+      if (!device.rd_issued.exists(line) || device.rd_issued[line] != model.reads_taken[line]) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("line %h: %0d reads taken, %0d RD sent", 28'(line), model.reads_taken[line],
+                         device.rd_issued.exists(line) ? device.rd_issued[line] : 0));
+      end
+    foreach (device.rd_issued[line])
+      if (!model.reads_taken.exists(line)) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("line %h: RD sent with no read taken", 28'(line)));
+      end
+    foreach (model.writes_taken[line])
+      if (!device.wr_issued.exists(line) || device.wr_issued[line] != model.writes_taken[line]) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("line %h: %0d writes taken, %0d WR sent", 28'(line), model.writes_taken[line],
+                         device.wr_issued.exists(line) ? device.wr_issued[line] : 0));
+      end
+    foreach (device.wr_issued[line])
+      if (!model.writes_taken.exists(line)) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("line %h: WR sent with no write taken", 28'(line)));
+      end
+    if (wrong > 0)
+      fail($sformatf("%0d lines with a column command count that does not match the requests", wrong));
+  endfunction
+
   task automatic fill_pool(int count);
     pool.delete();
     for (int i = 0; i < count; i++)
@@ -425,6 +472,7 @@ module mcp_tb;
   task automatic run_workload();
     longint start_lines;
     int     figure;
+    int     refresh_start[8];
 
     // the master queues what the port cannot take yet, so the offered load stays at one line per cycle
     gen_rate = 1000;
@@ -433,6 +481,7 @@ module mcp_tb;
     gen_on = 1;
     cycles(1200);
     start_lines = scoreboard.lines_done;
+    refresh_start = device.refpb_count;
     driver.ar_stalls = 0;
     driver.aw_stalls = 0;
     driver.w_stalls = 0;
@@ -444,7 +493,13 @@ module mcp_tb;
     gen_on = 0;
     if (figure < 995)
       fail($sformatf("%0d lines per 1000 cycles, the specification asks for at least 995", figure));
+
+    // one REFPB every tREFIpb (60 cycles) on every pseudo-channel, give or take one at each end of the window
+    for (int g = 0; g < 8; g++)
+      if (device.refpb_count[g] - refresh_start[g] < 8000 / 60 - 1 || device.refpb_count[g] - refresh_start[g] > 8000 / 60 + 1)
+        fail($sformatf("pc %0d sent %0d REFPB in 8000 cycles", g, device.refpb_count[g] - refresh_start[g]));
     drain(4000);
+    check_issue_counts();
   endtask
 
   task automatic run_latency();
@@ -500,6 +555,20 @@ module mcp_tb;
     $display("FIGURE issue_latency_cycles %0d", latency.worst_all);
     if (!latency.complete())
       fail("latency not measured in every phase for reads and writes, near and far");
+
+    // reads and writes to one bank per pseudo-channel, two rows, so that commands to a bank come as close
+    // as the timing set allows
+    for (int i = 0; i < 24; i++)
+      for (int g = 0; g < 8; g++) begin
+        bit [27:0] line;
+        line = mcp_ref_model::line_at(3'(g), home_bank[g], 14'(home_row[g] + (i % 6 == 5)), 5'($urandom));
+        if ($urandom_range(1))
+          void'(driver.write(8'(g), mcp_ref_model::address_of(line), mcp_axi_driver::random_line()));
+        else
+          void'(driver.read(8'(8 + g), mcp_ref_model::address_of(line)));
+      end
+    drain(2000);
+    check_issue_counts();
   endtask
 
   task automatic run_order();
@@ -566,10 +635,112 @@ module mcp_tb;
       for (int g = 0; g < 8; g++)
         wait_done(reads[g], 2000);
     end
+
+    // more writes to one pseudo-channel than it has chiplet entries, back to back, then read back
+    begin
+      bit [2:0]  pc;
+      bit [27:0] burst[$];
+      pc = 3'($urandom);
+      for (int i = 0; i < 40; i++) begin
+        burst.push_back(mcp_ref_model::line_at(pc, 6'($urandom), 14'($urandom), 5'($urandom)));
+        void'(driver.write(8'(48 + i % 8), mcp_ref_model::address_of(burst[i]), mcp_axi_driver::random_line()));
+      end
+      drain(2000);
+      foreach (burst[i])
+        void'(driver.read(8'(56 + i % 8), mcp_ref_model::address_of(burst[i])));
+    end
+    drain(2000);
+
+    // one read at a time per id on every pseudo-channel, each sent about when the one before it leaves its
+    // slot, so that a new read of an id meets the release of the last one.
+    begin
+      mcp_axi_request probe[8];
+      int             wait_cycles[8];
+      longint         next_send[8][4];
+
+      for (int g = 0; g < 8; g++)
+        probe[g] = driver.read(8'(64 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), 6'($urandom),
+                                                                                           14'($urandom), 5'($urandom))));
+      for (int g = 0; g < 8; g++) begin
+        wait_done(probe[g], 2000);
+        wait_cycles[g] = int'(probe[g].done_cycle - probe[g].accept_cycle);
+        for (int k = 0; k < 4; k++)
+          next_send[g][k] = cycle + $urandom_range(wait_cycles[g]);
+      end
+      repeat (1500) begin
+        for (int g = 0; g < 8; g++)
+          for (int k = 0; k < 4; k++)
+            if (cycle >= next_send[g][k]) begin
+              void'(driver.read(8'(72 + 4 * g + k), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g),
+                                                                                6'($urandom), 14'($urandom),
+                                                                                5'($urandom)))));
+              next_send[g][k] = cycle + wait_cycles[g] - 18 + $urandom_range(12);
+            end
+        cycles(1);
+      end
+    end
+    drain(2000);
+    check_issue_counts();
+    $display("write lines that end inside a field: %0d with a line behind, %0d with padding", device.chained_lines,
+             device.padded_lines);
+    if (device.chained_lines == 0 || device.padded_lines == 0)
+      fail("the next-line flag was not seen both set and clear");
+  endtask
+
+  // every window, read-slot set and write store fills, four pseudo-channels at a time so that the ingress
+  // regions of both sides queue reads and writes. Reads go to lines never written, so a command for the wrong row
+  // returns wrong data.
+  task automatic fill_pseudo_channels();
+    for (int round = 0; round < 2; round++) begin
+      driver.r_ready_rate = 0;
+      driver.b_ready_rate = 0;
+      for (int i = 0; i < 72; i++)
+        for (int k = 0; k < 4; k++) begin
+          bit [2:0] g;
+          g = 3'(2 * k + round);
+          void'(driver.read(8'(100 + 4 * g + $urandom_range(3)),
+                            mcp_ref_model::address_of(mcp_ref_model::line_at(g, 6'($urandom), 14'($urandom),
+                                                                              5'($urandom)))));
+          if (i % 2 == 0)
+            void'(driver.write(8'(100 + 4 * g + $urandom_range(3)),
+                               mcp_ref_model::address_of(mcp_ref_model::line_at(g, 6'($urandom), 14'($urandom),
+                                                                                 5'($urandom))),
+                               mcp_axi_driver::random_line()));
+        end
+      cycles(900);
+      driver.r_ready_rate = 100;
+      driver.b_ready_rate = 100;
+      drain(2000);
+    end
+  endtask
+
+  // four pseudo-channels at a time hold a set number of reads each, so that the window stays part full and
+  // requests are picked from every depth of it.
+  task automatic hold_window_depth(int first_depth);
+    for (int group = 0; group < 2; group++)
+      for (int depth = first_depth; depth <= 36; depth += 8) begin
+        mcp_axi_request open[8][$];
+        repeat (300) begin
+          for (int k = 0; k < 4; k++) begin
+            bit [2:0] g;
+            g = 3'(2 * k + group);
+            while (open[g].size() > 0 && open[g][0].done_cycle >= 0)
+              void'(open[g].pop_front());
+            if (open[g].size() < depth && driver.ar_queue.size() < 8)
+              open[g].push_back(driver.read(8'(160 + 8 * k + $urandom_range(7)),
+                                            mcp_ref_model::address_of(mcp_ref_model::line_at(g, 6'($urandom),
+                                                                                              14'($urandom),
+                                                                                              5'($urandom)))));
+          end
+          cycles(1);
+        end
+      end
     drain(2000);
   endtask
 
   task automatic run_backpressure();
+    fill_pseudo_channels();
+    hold_window_depth(20);
     fill_pool(64);
     gen_rate = 1000;
     gen_pool_percent = 30;
@@ -592,6 +763,7 @@ module mcp_tb;
     driver.r_ready_rate = 50;
     driver.b_ready_rate = 50;
     drain(4000);
+    check_issue_counts();
   endtask
 
   task automatic run_errors();
@@ -608,10 +780,95 @@ module mcp_tb;
     driver.b_ready_rate = 80;
     cycles(3000);
     gen_on = 0;
+
+    // one id alternating between the far and the near partition of a side and the error responder
+    for (int i = 0; i < 60; i++) begin
+      bit [2:0]  pc;
+      bit [27:0] line;
+      pc = {1'($urandom_range(1)), 1'(i % 3 == 1), 1'($urandom_range(1))};
+      line = pool[$urandom_range(pool.size() - 1)];
+      line = mcp_ref_model::line_at(pc, mcp_ref_model::bank_of(line), mcp_ref_model::row_of(line),
+                                    mcp_ref_model::col_of(line));
+      if (i % 3 == 2)
+        faulty_request($urandom_range(1), 8'd7, line);
+      else if ($urandom_range(1))
+        void'(driver.read(8'd7, mcp_ref_model::address_of(line)));
+      else
+        void'(driver.write(8'd7, mcp_ref_model::address_of(line), mcp_axi_driver::random_line()));
+    end
+    driver.r_ready_rate = 30;
+    driver.b_ready_rate = 30;
+    drain(4000);
+
+    // requests of one id park behind a read and a write held at the port, then leave together and must keep
+    // their order.
+    driver.r_ready_rate = 0;
+    driver.b_ready_rate = 0;
+    void'(driver.read(8'd9, mcp_ref_model::address_of(pool[0])));
+    void'(driver.write(8'd9, mcp_ref_model::address_of(pool[1]), mcp_axi_driver::random_line()));
+    cycles(20);
+    for (int i = 0; i < 10; i++) begin
+      bit [27:0] line;
+      line = mcp_ref_model::line_at(3'(mcp_ref_model::pc_of(pool[0]) + 1), 6'($urandom), 14'($urandom), 5'($urandom));
+      if (i % 4 == 3)
+        faulty_request(1, 8'd9, line);
+      else
+        void'(driver.read(8'd9, mcp_ref_model::address_of(line)));
+      if (i % 4 == 1)
+        faulty_request(0, 8'd9, line);
+      else
+        void'(driver.write(8'd9, mcp_ref_model::address_of(line), mcp_axi_driver::random_line()));
+    end
+    cycles(200);
+    driver.r_ready_rate = 100;
+    driver.b_ready_rate = 100;
     drain(4000);
   endtask
 
+  // drop the link a set time after a WR left d2d_tx_flit, for length cycles. With keep_phase the link returns on
+  // a cycle of the old phase, so the line of a read that was waiting comes back in the slot it would have used.
+  task automatic link_drop(int after_write, int length, bit keep_phase, ref bit [27:0] written[$]);
+    longint wr_cycle;
+    int     waited;
+
+    wr_cycle = device.last_wr_cycle;
+    waited = 0;
+    while (device.last_wr_cycle == wr_cycle && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(after_write);
+    @(negedge clk);
+    d2d_link_up = 0;
+    $display("cycle %0d: d2d_link_up low, %0d cycles after a WR", cycle, cycle - device.last_wr_cycle);
+
+    written.delete();
+    for (int id = 0; id < 256; id++)
+      for (int i = 0; i < scoreboard.writes[id].size(); i++)
+        if (scoreboard.writes[id][i].good)
+          written.push_back(scoreboard.writes[id][i].line());
+
+    cycles(length - 1);
+    if (keep_phase)
+      while ((cycle + 1 - device.phase_origin) % 8 != 0)
+        cycles(1);
+    @(negedge clk);
+    d2d_link_up = 1;
+    $display("cycle %0d: d2d_link_up high", cycle);
+    cycles(1);
+    wait_startup(cycle);
+  endtask
+
+  // lines whose writes were open at a drop are read back once those writes are answered
+  task automatic read_back(bit [27:0] written[$]);
+    foreach (written[i])
+      void'(driver.read(8'(200 + i % 32), mcp_ref_model::address_of(written[i])));
+  endtask
+
   task automatic run_linkdrop();
+    bit [27:0] written[$];
+    int        latency;
+
     fill_pool(64);
     gen_rate = 500;
     gen_pool_percent = 40;
@@ -621,24 +878,30 @@ module mcp_tb;
     driver.b_ready_rate = 70;
     device.drop_permille = 20;
     device.drops_left = 8;
+    latency = device.link_latency[0];
     cycles(1500);
 
-    @(negedge clk);
-    d2d_link_up = 0;
-    $display("cycle %0d: d2d_link_up low", cycle);
-    cycles(400);
-    @(negedge clk);
-    d2d_link_up = 1;
-    $display("cycle %0d: d2d_link_up high", cycle);
-    cycles(1);
-    wait_startup(cycle);
-
+    // a long drop with the last WR on the link just before or just at its arrival
+    link_drop(latency - 2 + $urandom_range(1), 400, 0, written);
     device.drops_left = 8;
-    cycles(1500);
+    read_back(written);
+    cycles(600);
+
+    // drops shorter than the link latency, so WRs still on the link arrive after d2d_link_up is high again
+    link_drop($urandom_range(latency - 1), $urandom_range(20, 12), 0, written);
+    read_back(written);
+    cycles(600);
+    link_drop($urandom_range(latency - 1), $urandom_range(1) ? 16 : 24, 1, written);
+    read_back(written);
+    cycles(1000);
+
     gen_on = 0;
     drain(4000);
+    $display("WRs lost on the link %0d, inbound lines left out %0d", device.lost_writes, device.drops);
     if (device.drops == 0)
       fail("no inbound flit was left out");
+    if (device.lost_writes == 0)
+      fail("no WR was on the link at a drop");
     if (model.lost_left() > 0)
       fail($sformatf("%0d lines left out by the device did not end in SLVERR", model.lost_left()));
   endtask
@@ -665,6 +928,9 @@ module mcp_tb;
       cycles(1);
       waited++;
     end
+    // the phase counter must go on through the reset, which a reset in phase 0 would not show
+    while (device.phase(cycle + 1) == 0)
+      cycles(1);
     gen_on = 0;
     core_reset_assert();
 
@@ -816,6 +1082,7 @@ module mcp_tb;
     drain(4000);
 
     write_link_settings();
+    hold_window_depth(20);
     core_reset(16);
     start = cycle;
     wait_startup(start);
@@ -847,7 +1114,8 @@ module mcp_tb;
     write_bank = 6'($urandom);
     hot_row = 14'($urandom);
 
-    // row hits from one id on each pseudo-channel, with an older request to another row behind them
+    // row hits from one id on each pseudo-channel. The older read to another row shares the id of the hits behind
+    // it, and the older write is followed by writes to further rows of its bank.
     for (int step = 0; step < 800; step++) begin
       if (driver.ar_queue.size() < 4)
         void'(driver.read(8'd60, mcp_ref_model::address_of(mcp_ref_model::line_at(read_pc, read_bank, hot_row,
@@ -857,11 +1125,15 @@ module mcp_tb;
                                                                                      5'($urandom))),
                            mcp_axi_driver::random_line()));
       if (step == 50) begin
-        old_read = driver.read(8'd62, mcp_ref_model::address_of(mcp_ref_model::line_at(read_pc, read_bank,
+        old_read = driver.read(8'd60, mcp_ref_model::address_of(mcp_ref_model::line_at(read_pc, read_bank,
                                                                                       14'(hot_row + 1), 5'd0)));
         old_write = driver.write(8'd63, mcp_ref_model::address_of(mcp_ref_model::line_at(write_pc, write_bank,
                                                                                         14'(hot_row + 1), 5'd0)),
                                  mcp_axi_driver::random_line());
+        for (int i = 0; i < 8; i++)
+          void'(driver.write(8'd64, mcp_ref_model::address_of(mcp_ref_model::line_at(write_pc, write_bank,
+                                                                                     14'(hot_row + 2 + i), 5'd0)),
+                             mcp_axi_driver::random_line()));
       end
       cycles(4);
     end
@@ -872,8 +1144,25 @@ module mcp_tb;
     else
       $display("older read answered after %0d cycles, older write after %0d cycles",
                old_read.done_cycle - old_read.accept_cycle, old_write.done_cycle - old_write.accept_cycle);
+    check_age(old_read);
+    check_age(old_write);
     drain(4000);
+    check_issue_counts();
   endtask
+
+  // the oldest request issues its column command within 600 cycles of entering the window. The window is
+  // entered at most 5 cycles after the handshake, and the command reaches d2d_tx_flit 3 cycles after its issue.
+  function void check_age(mcp_axi_request request);
+    longint waited;
+    if (!device.column_cycle.exists(request.line())) begin
+      fail($sformatf("%s: no column command", request.describe()));
+      return;
+    end
+    waited = device.column_cycle[request.line()] - request.accept_cycle;
+    $display("%s: column command %0d cycles after the handshake", request.describe(), waited);
+    if (waited > 600 + 5 + 3)
+      fail($sformatf("%s waited %0d cycles for its column command", request.describe(), waited));
+  endfunction
 
   task automatic run_xcheck();
     fill_pool(16);
