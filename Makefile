@@ -17,8 +17,8 @@ $(shell mkdir -p $(BUILD))
 # what every landing runs: the partition through routing and repair, the top as far as it closes
 test: function route-mcp_channel place-mcp_top layout-check chains early route-check flow-slack
 
-# lock, design and bench of the sign-off command at both levels, with coverage and mutants at the top
-FUNCTION_CHECKS_mcp_top := lock,design,bench,coverage,mutants
+# lock, design and bench of the sign-off command at both levels, with the bench goals, coverage and mutants at the top
+FUNCTION_CHECKS_mcp_top := lock,design,bench,goals,coverage,mutants
 FUNCTION_CHECKS_mcp_channel := lock,design,bench
 function:
 	@$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(FUNCTION_CHECKS_$(level)) -j $(THREADS) \
