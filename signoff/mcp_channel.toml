@@ -3,6 +3,8 @@ design = "designs/mcp_channel.json"
 
 [files]
 synth = "build/mcp_channel/synth.v"
+def = "build/mcp_channel/5_eco.def"
+gds = "build/mcp_channel/mcp_channel.gds"
 
 [[mode]]
 name = "func"

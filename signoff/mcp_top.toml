@@ -4,6 +4,8 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/mcp_top/synth.v"
+def = "build/mcp_top/5_eco.def"
+gds = "build/mcp_top/mcp_top.gds"
 
 [[mode]]
 name = "func"
