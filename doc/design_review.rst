@@ -221,3 +221,25 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
      - high
      - While a refresh is due on a bank, requests issue nothing to it.
      - ``pipeline_age``, ``replay_refresh_bank``, ``starve``
+   * - B1
+     - bench: a core reset restarts the per-bank refresh round robin at bank 0.
+       A bank late in the order that was refreshed just before an earlier
+       point of the round then waits almost two rounds. In one arrangement of
+       the ``settings`` run bank 62 of pseudo-channel 0 went 7,719 cycles
+       without REFPB, against the device's 7,680.
+     - medium
+     - None yet. The round-robin position has to survive a core reset (it
+       belongs with the phase counter, outside ``rst_n``), or start-up has
+       to refresh every bank before traffic. Open.
+     - none passing: the ``settings`` run now orders its traffic ahead of the
+       reset, so it does not reach the deadline; the device model's deadline
+       check is unchanged
+   * - B2
+     - bench: the workload figure depends on the random stream. Over seeds 1
+       to 10 it read 992, 1002, 998, 998, 998, 1003, 986, 991, 1000 and 1002
+       lines per kcycle, so three seeds fall below 995.
+     - medium
+     - None yet. The default stream reads 998 in the sign-off command's run.
+       The headroom of the scheduling is too small for the random spread.
+       Open.
+     - ``workload`` (fails with +seed=1, 7 and 8)

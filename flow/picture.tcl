@@ -18,7 +18,12 @@ set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 
 # a pixel must not exceed a row height, or the standard cells are not drawn
-set resolution [expr {min($width / 1600, 0.27)}]
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set resolution [expr {min($width / $pixels, 0.27)}]
+if {[info exists ::env(PICTURE_COARSE)]} {
+  set resolution [expr {$width / $pixels}]
+}
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : [file join $build_dir $::env(LEVEL).png]}]
 # the supply straps would hide the cells
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file join $build_dir $::env(LEVEL).png]
+  $picture

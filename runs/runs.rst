@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS, hold
+is the worst hold slack at FF where it was timed, and area is utilization of
+the level's core (for the top, of the top region). Records are in the files
+named by the first column.
+
+======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
+run     level        stage reached    WNS         TNS         hold FF     overflow     router     area
+======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
+r01     mcp_top      placement        -588.7 ps   not read    not timed   not read     -          64.5%
+r01     mcp_top      placement        +34.4 ps    0           not timed   0            -          64.5%
+r02     mcp_channel  placement        -443 ps     not read    not timed   not read     -          63%
+r02     mcp_channel  placement        +27.6 ps    0           not timed   0            -          65.4%
+r03     mcp_channel  placement        +44.3 ps    0           not timed   0            -          65.1%
+r04     mcp_channel  detailed route   -143.5 ps   -9.12 ns    not timed   0            0          67.5%
+r05     mcp_top      detailed route   -29.0 ps    -2.49 ns    not timed   0            0          70.6%
+r06     mcp_channel  global route     +26 ps      0           not timed   0 (was 13)   -          65%
+r07     mcp_channel  global route     -115.6 ps   not read    met         0            -          68%
+r08     mcp_channel  ECO (5_eco)      -2.9 ps     -4.7 ps     +10.1 ps    0            0          69.2%
+r09     mcp_top      detailed route   -62.1 ps    -1.07 ns    0.0 ps      0            1,088      69.7%
+r10     mcp_channel  whole sign-off   -9.4 ps     -43.1 ps    -15.2 ps    -            0          69.2%
+r11     mcp_channel  ECO (5_eco)      -3.1 ps     -4.9 ps     not read    0            0          69.2%
+r11     mcp_top      placement        +58.9 ps    0           not timed   not read     -          65.6%
+r12     mcp_top      bench, mutants   -           -           -           -            -          -
+======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
+
+Rows r09 give the figures at global route after repair, since the detailed
+route left violations and could not be extracted. Row r10's hold figure is
+shift mode at FF; functional hold passed.
