@@ -36,10 +36,11 @@ column says otherwise; the run records are in `runs/`.
 | boundary registers across levels at FF | within 15 ps | 17 ps between means, 32 ps worst pair | r09 | open |
 | SLVT share of cells | at most 32% | partition 9.5%, top 12.0% | r08, r05 | met |
 | hold buffers | under 7% of cell area | partition 5.57%, top 5.29% at global route | r08, r09 | met for the partition |
-| static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | not measured | - | open |
+| static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | partition alone 4.19% VDD, 3.18% VSS at 1.0 x in func; top and shift not measured | r10 | open |
 | scan chain length | at most 2,500 flops | partition 2,418, top 2,432 | r11, layout check | met |
 | scan shift through every chain | all 40 chains | 40 of 40 with an edge-aligned tester, all four phases | own script on r05's netlists (RTL 8ad91dc) | met on a trial netlist |
 | MBIST on all 37 macros | passes in netlist simulation | passes in RTL simulation; no netlist run yet | bench `mbist` | open |
+| gate-level simulation of the bench | every run from random starts | partition netlists fail the workload run from the third random start and from all ones (assertion in the top's ingress) | r10 | open |
 | coverage of lines and branches | 90% each | passed | sign-off coverage | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 65% (13 of 20) | r12 | open |
 | router violations | 0 | partition 0, top 1,088 | r11, r09 | open |
@@ -73,8 +74,9 @@ Open, each with its figure in `signoff/pending` or the review table:
 - two weaknesses found by the bench and not yet fixed: the refresh round
   robin restarts at a core reset (review B1), and the throughput's spread
   over random streams reaches below 995 (review B2);
-- the first whole sign-off run of the partition did not give power, IR or
-  gate-level results (r10), and RTL freeze has not been declared.
+- the partition's IR drop (4.19% on VDD against 0.6%, its grid fed over only
+  17 pin shapes on M7) and its gate-level runs from random starts (r10);
+- RTL freeze has not been declared.
 
 ## Using the repository
 
