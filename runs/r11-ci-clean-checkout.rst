@@ -28,3 +28,10 @@ bench instantiates (fixed in commit e1f8765).
 
 Not part of this run: the sign-off command's bench, coverage and mutants,
 which ran separately (R12).
+
+The whole ``bash .ci/run`` then passed on commit b8d3486 in a fresh clone
+with an empty HOME in 32 minutes at 8 threads: the sign-off command's bench,
+goals and coverage passed at the top with mutants open under their pending
+row, the partition's bench passed, and the flow repeated the figures above.
+The lock check was not applicable there, since the clone had no locked
+limits beside it.
