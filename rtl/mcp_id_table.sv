@@ -121,8 +121,17 @@ module mcp_id_table
   assign zero = zero_seen && !(pending && pending_id == zero_id);
 
 `ifndef SYNTHESIS
-  dec_of_idle_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dec |-> count[dec_id] != '0 || (pending && pending_id == dec_id));
-  count_wrap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending |-> count[pending_id] != '1);
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  dec_of_idle_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) dec |-> count[dec_id] != '0 || (pending && pending_id == dec_id));
+  count_wrap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pending |-> count[pending_id] != '1);
 `endif
 
   for (genvar i = 0; i < IDS; i++) begin : g_entry

@@ -449,13 +449,22 @@ module mcp_ingress
   end
 
 `ifndef SYNTHESIS
-  for (genvar g = 0; g < PCS; g++) begin : g_credit_check
-    window_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) window_credits[g] <= 6'(WINDOW_ENTRIES));
-    slot_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_credits[g] <= 7'(READ_SLOTS));
-    store_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store_credits[g] <= 6'(WSTORE_LINES));
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
   end
 
-  region_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_write |-> count[queue_chan] != 7'(REGION_ENTRIES));
+  for (genvar g = 0; g < PCS; g++) begin : g_credit_check
+    window_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) window_credits[g] <= 6'(WINDOW_ENTRIES));
+    slot_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) slot_credits[g] <= 7'(READ_SLOTS));
+    store_credit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) store_credits[g] <= 6'(WSTORE_LINES));
+  end
+
+  region_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queue_write |-> count[queue_chan] != 7'(REGION_ENTRIES));
 `endif
 
   // credits
