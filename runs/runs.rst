@@ -24,8 +24,12 @@ r10     mcp_channel  whole sign-off   -9.4 ps     -43.1 ps    -15.2 ps    -     
 r11     mcp_channel  ECO (5_eco)      -3.1 ps     -4.9 ps     not read    0            0          69.2%
 r11     mcp_top      placement        +58.9 ps    0           not timed   not read     -          65.6%
 r12     mcp_top      bench, mutants   -           -           -           -            -          -
+r13     mcp_channel  trial, 2 modes   -10.6 ps    not read    -12.0 ps    -            -          69.2%
+r13     mcp_top      clock tree       -7.4 ps     -291.6 ps   -4.1 ps     -            -          68.4%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
 route left violations and could not be extracted. Row r10's hold figure is
-shift mode at FF; functional hold passed.
+shift mode at FF; functional hold passed. Row r13's partition line is R11's
+routed database timed in both modes before any repair; its hold figure is shift
+mode at FF.

@@ -22,8 +22,9 @@ was measured on.
 
 ## Targets
 
-Figures come from the RTL of commit 9709d54 (the latest RTL) unless the run
-column says otherwise; the run records are in `runs/`.
+Figures come from the RTL of commit 9709d54 unless the run column says
+otherwise (the later RTL commit 45c0714 changed only simulation assertions, not
+the netlists); the run records are in `runs/`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -39,8 +40,8 @@ column says otherwise; the run records are in `runs/`.
 | static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | partition alone 4.19% VDD, 3.18% VSS at 1.0 x in func; top and shift not measured | r10 | open |
 | scan chain length | at most 2,500 flops | partition 2,418, top 2,432 | r11, layout check | met |
 | scan shift through every chain | all 40 chains | 40 of 40 with an edge-aligned tester, all four phases | own script on r05's netlists (RTL 8ad91dc) | met on a trial netlist |
-| MBIST on all 37 macros | passes in netlist simulation | passes in RTL simulation; no netlist run yet | bench `mbist` | open |
-| gate-level simulation of the bench | every run from random starts | partition netlists fail the workload run from the third random start and from all ones (assertion in the top's ingress) | r10 | open |
+| MBIST on all 37 macros | passes in netlist simulation | passes with all four partitions as synthesized netlists and the top in RTL, from three random starts and all ones; the top's netlist not yet run | r13 | open for the top's netlist |
+| gate-level simulation of the bench | every run from random starts | partition: every run passes on the synthesized and final netlists; top netlist not yet run | r13 (commit 45c0714) | met for the partition |
 | coverage of lines and branches | 90% each | passed | sign-off coverage | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 65% (13 of 20) | r12 | open |
 | router violations | 0 | partition 0, top 1,088 | r11, r09 | open |
@@ -66,7 +67,10 @@ project's own checks (flat timing, cell shares, IR budget, scan shift).
 Open, each with its figure in `signoff/pending` or the review table:
 
 - partition setup (-9.4 ps at sign-off) and shift-mode hold (-15.2 ps), and
-  buffers on its 363 chain ports (the sign-off command's electrical check);
+  buffers on its 363 chain ports (the sign-off command's electrical check).
+  Since r13 the ECO stage repairs shift-mode hold, placement buffers every
+  port and the flow reads port budgets as sign-off does; the partition has
+  not been signed off again since;
 - the top's detailed route (1,088 violations at the d2d receive logic), so
   the top has no routed timing, GDS or whole sign-off run yet;
 - flat timing and the 15 ps boundary skew, IR drop in both modes, MBIST in
@@ -75,7 +79,10 @@ Open, each with its figure in `signoff/pending` or the review table:
   robin restarts at a core reset (review B1), and the throughput's spread
   over random streams reaches below 995 (review B2);
 - the partition's IR drop (4.19% on VDD against 0.6%, its grid fed over only
-  17 pin shapes on M7) and its gate-level runs from random starts (r10);
+  17 pin shapes on M7, r10);
+- the assertions of `mcp_axi_in`, `mcp_chain_end` and `mcp_id_park` can
+  still act before the first clock edge has applied reset from a random
+  start (r13), which the four starts of the sign-off command did not show;
 - RTL freeze has not been declared.
 
 ## Using the repository
