@@ -3,7 +3,7 @@ source [file join $flow_dir $level setup.tcl]
 
 load_stage 4_route propagated {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-time_modes [file join $build_dir 4_route.spef] {slow fast}
+read_extraction [file join $build_dir 4_route.spef]
 
 # repair on extracted wires
 # The cells that the repair adds or resizes are placed among the fixed ones, and only their nets are

@@ -18,11 +18,6 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 set scan_enable [get_nets scan_en]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_enable -buffer_name scan_en_root -net_name scan_en_tree
 
-# port buffers
-# Each switching port meets one buffer, so that the block's ports load and drive the same whatever logic
-# lies behind them.
-buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-
 # repair
 # A second timing repair after legalization takes back what the moves to legal sites cost.
 estimate_parasitics -placement
