@@ -3,7 +3,8 @@ R13: shift mode in the ECO stage, and port budgets read after the parasitics
 
 Trials on the partition's routed database of R11 (RTL of commit 9709d54),
 then the flow of commit a703f04 on a clean checkout (CI's command, 8
-threads), and the top's clock tree stage on the views of R11.
+threads, stopped during the partition's ECO stage), and the top's clock
+tree stage on the views of R11.
 
 Why the flow and sign-off disagreed
 -----------------------------------
@@ -12,14 +13,14 @@ The ECO stage read the constraints before the routed parasitics. The port
 budgets count from the register nearest the mean clock arrival
 (``at_mean_arrival``), which was then picked on estimated wires, so the
 flow read -3.1 ps where sign-off read -9.4 ps on the same end. Read again
-after the SPEF, the same database reads -10.6 ps. The partition's views are
-now written the same way.
+after the SPEF, the same database reads -10.6 ps. The trial wrote the partition's
+views the same way.
 
 Shift-mode hold
 ---------------
 
 The flow's constraints hold ``test_mode`` at 0, so the shift paths into the
-ring station's registers were never timed. The ECO stage now defines a
+ring station's registers were never timed. The trial's ECO stage defines a
 second mode from the shift constraints, with scenes at SS and FF, beside
 the functional one, and repairs hold in both. On R11's database, before any
 repair:
@@ -34,14 +35,28 @@ hold, flow (modes)               +26.9 ps   -2.2 ps     -12.0 ps
 hold, sign-off (R10)             -          -6.5 ps     -15.2 ps
 ==============================  ==========  ==========  ===========
 
-Flow and sign-off now agree within about 3 ps, so the partition's ECO hold
-margin of 10 ps covers the difference.
+In this trial flow and sign-off agreed within about 3 ps.
 
-Port buffers
-------------
+Port buffers, and the clean-checkout run
+----------------------------------------
 
-Placement now puts a buffer on every switching port (the sign-off command's
-electrical check had found 363 partition chain ports without one).
+Placement was made to put a buffer on every switching port (the sign-off
+command's electrical check had found 363 partition chain ports without
+one), and the flow of commit a703f04 ran on a clean checkout with CI's
+command. The bench, coverage and goals passed and the mutants stayed at 80%
+and 65%. The partition's early stages read as before, but routing fell far
+behind::
+
+    2_place: wns 38.3 ps, utilization 66.3%, cells 118396
+    3_cts: wns 2.1 ps, utilization 68.4%, cells 125006, hold buffers 6105 (3.03% of cell area)
+    4_route: slow setup wns -227.9 ps tns -58996.7 ps, hold wns 25.8 ps
+    4_route: fast setup wns -68.7 ps tns -12898.7 ps, hold wns 8.2 ps
+
+against -66.5 ps at SS for R11 at the same stage. The cause was not found
+before the run had to stop, and the ECO stage of this flow was not reached,
+so the whole change (port buffers, the two modes and the order of reading)
+was taken back and kept on the branch ``flow-modes-trial``. The port buffers
+are the first suspect, since nothing else changed ahead of routing.
 
 Top
 ---

@@ -25,6 +25,7 @@ r11     mcp_channel  ECO (5_eco)      -3.1 ps     -4.9 ps     not read    0     
 r11     mcp_top      placement        +58.9 ps    0           not timed   not read     -          65.6%
 r12     mcp_top      bench, mutants   -           -           -           -            -          -
 r13     mcp_channel  trial, 2 modes   -10.6 ps    not read    -12.0 ps    -            -          69.2%
+r13     mcp_channel  detailed route   -227.9 ps   -59.0 ns    +8.2 ps     not read     not read   69.4%
 r13     mcp_top      clock tree       -7.4 ps     -291.6 ps   -4.1 ps     -            -          68.4%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 

@@ -68,9 +68,9 @@ Open, each with its figure in `signoff/pending` or the review table:
 
 - partition setup (-9.4 ps at sign-off) and shift-mode hold (-15.2 ps), and
   buffers on its 363 chain ports (the sign-off command's electrical check).
-  Since r13 the ECO stage repairs shift-mode hold, placement buffers every
-  port and the flow reads port budgets as sign-off does; the partition has
-  not been signed off again since;
+  A trial that repaired shift-mode hold in the ECO stage and buffered every
+  port made the routed partition far slower (-227.9 ps) and was taken back
+  (r13);
 - the top's detailed route (1,088 violations at the d2d receive logic), so
   the top has no routed timing, GDS or whole sign-off run yet;
 - flat timing and the 15 ps boundary skew, IR drop in both modes, MBIST in
