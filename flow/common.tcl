@@ -30,26 +30,33 @@ proc read_views {corners} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
-  set lib_dir $platform_dir/lib/NLDM
   foreach corner $corners {
     set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-    foreach vt $vt_flavours {
-      foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty {*}$scene [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
-      }
-      read_liberty {*}$scene [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
-    }
-
-    # the memories have typical views only
-    foreach macro $macro_masters {
-      read_liberty {*}$scene $lib_dir/$macro.lib
-    }
-
-    if {$level eq "mcp_top"} {
-      read_liberty {*}$scene [string map [list CORNER $corner] $::env(PARTITION_LIB)]
+    foreach file [library_files $corner] {
+      read_liberty {*}$scene $file
     }
   }
+}
+
+# the memories have typical views only
+proc library_files {corner} {
+  global platform_dir vt_flavours macro_masters level
+  set lib_dir $platform_dir/lib/NLDM
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt $vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
+    }
+    lappend files [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_*.lib] 0]
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  if {$level eq "mcp_top"} {
+    lappend files [string map [list CORNER $corner] $::env(PARTITION_LIB)]
+  }
+  return $files
 }
 
 proc read_constraints {} {
@@ -113,6 +120,32 @@ proc read_extraction {spef} {
   foreach corner [corner_names] {
     read_spef -corner $corner $spef
   }
+}
+
+# Routed stages time the flow's constraints as mode func and the shift mode beside it, since the flow's
+# constraints hold test_mode at 0 and never see the shift paths into the ring registers or across the
+# phases. Constraints are read after the parasitics, and again after each extraction, because the mean
+# clock arrival that the port budgets count from moves with the wires.
+proc time_modes {spef corners} {
+  set_mode func
+  read_extraction $spef
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [library_files $corner]
+    read_spef -corner shift_$corner $spef
+  }
+  read_mode_constraints
+}
+
+proc read_mode_constraints {} {
+  global level
+  set_mode func
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc -mode shift [file join constraints $level shift.sdc]
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc save_stage {stage} {

@@ -3,7 +3,7 @@ source [file join $flow_dir $level setup.tcl]
 
 load_stage 4_route propagated {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-read_extraction [file join $build_dir 4_route.spef]
+time_modes [file join $build_dir 4_route.spef] {slow fast}
 
 # repair on extracted wires
 # The cells that the repair adds or resizes are placed among the fixed ones, and only their nets are
@@ -22,4 +22,5 @@ save_stage 5_eco
 
 set spef [file join $build_dir 5_eco.spef]
 extract_and_read $spef
+read_mode_constraints
 report_stage 5_eco [utilization_region]

@@ -26,7 +26,8 @@ define run_stage
 	@grep -hs '^[0-9]_[a-z_]*: ' $(FLOW_BUILD)/$(1)/reports/$(2).rpt || true
 endef
 
-.PRECIOUS: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.def
+# every stage's database stays, so that a run starts again from the stage that changed
+.PRECIOUS: $(foreach stage,1_floorplan 2_place 3_cts 4_route 5_eco,$(FLOW_BUILD)/%/$(stage).odb $(FLOW_BUILD)/%/$(stage).def)
 .PHONY: floorplan place cts route eco gds views picture layout-check chains power-sources
 
 floorplan: floorplan-mcp_channel floorplan-mcp_top
@@ -69,7 +70,7 @@ $(FLOW_BUILD)/%/4_route.odb: $(FLOW_BUILD)/%/3_cts.odb flow/route.tcl
 	$(call run_stage,$*,4_route,flow/route.tcl)
 
 # repair on the extracted routed design
-$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/4_route.odb flow/eco.tcl
+$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/4_route.odb flow/eco.tcl constraints/%/shift.sdc
 	$(call run_stage,$*,5_eco,flow/eco.tcl)
 
 $(FLOW_BUILD)/%/2_place.def: $(FLOW_BUILD)/%/2_place.odb ;

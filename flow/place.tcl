@@ -5,6 +5,11 @@ source [file join $flow_dir $level setup.tcl]
 load_stage 1_floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
+# port buffers
+# Each switching port meets one buffer, placed with the rest of the logic, so that the block's ports load
+# and drive the same whatever logic lies behind them.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
 # chain order
 # A quick placement without timing gives the flop locations that the chains are stitched by.
 global_placement -skip_io -density $place_density

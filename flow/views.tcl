@@ -19,12 +19,13 @@ foreach line [split [regsub -all {\\\n} [read $source] { }] \n] {
 close $source
 close $copy
 
-# the view carries the clock latency that the top balances against
+# the view carries the clock latency that the top balances against, and the parasitics come first
+# because the port budgets count from the mean clock arrival on them
+source $platform_dir/setRC.tcl
+read_spef [file join $build_dir $stage.spef]
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef [file join $build_dir $stage.spef]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build_dir ${level}_$corner.lib]
 if {$corner eq "slow"} {
