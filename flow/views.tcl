@@ -28,6 +28,8 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build_dir ${level}_$corner.lib]
+# The top wires its pins at the boundary, so the abstract keeps the partition's own shapes exactly near
+# the edge and closes the rest. Grown and merged shapes reach the pins and leave no legal way into them.
 if {$corner eq "slow"} {
-  write_abstract_lef [file join $build_dir $level.lef]
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 [file join $build_dir $level.lef]
 }
