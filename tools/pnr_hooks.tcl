@@ -3,8 +3,13 @@
 proc hook_options {command} {
   switch -- $command {
     clock_tree_synthesis {
-      # the builder spends skew on setup unless it is bounded
-      return [list -max_skew $::cts_max_skew]
+      # the builder spends skew on setup unless it is bounded, and copies clock gates and muxes unless told
+      # not to, which would leave delay behind a root on one copy's registers only
+      set options [list -max_skew $::cts_max_skew]
+      if {[info exists ::cts_gate_copies] && !$::cts_gate_copies} {
+        lappend options -no_gate_clones
+      }
+      return $options
     }
     detailed_route {
       # the router gives up early on a route that it judges will not close; a time budget keeps it going
