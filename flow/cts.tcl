@@ -77,6 +77,10 @@ if {[llength [partition_pins]]} {
     move_beside [[ord::get_db_block] findInst $root] [expr {[$box xMin] / double($dbu)}] \
       [expr {[$box yMax] / double($dbu) + $clock_root_clearance}]
   }
+  foreach {root clock} $shift_balanced_roots {
+    move_beside [[ord::get_db_block] findInst $root] [expr {[$box xMin] / double($dbu) + $shift_root_offset}] \
+      [expr {[$box yMax] / double($dbu) + $clock_root_clearance}]
+  }
   foreach pin [partition_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set partition [[$iterm getInst] getBBox]
@@ -257,6 +261,15 @@ if {[llength [partition_pins]]} {
     puts "cts: $count delay buffers behind $root"
   }
   set registers [mean_register_latency core_clk $balance_corner]
+
+  set core_tree [expr {$registers - [pin_latency [get_pins [lindex $register_clock_roots 0]/Y] $balance_corner]}]
+  foreach {root clock} $shift_balanced_roots {
+    set target [expr {[pin_latency [get_pins $root/Y] $balance_corner] + $core_tree}]
+    set count [pad_clock [string map {. _} $root]_delay $target [list mean_register_latency $clock $balance_corner] \
+      [list insert_after $root/Y]]
+    puts [format "cts: %d delay buffers behind %s, its registers at %.1f ps against %.1f ps" $count $root \
+      [mean_register_latency $clock $balance_corner] $target]
+  }
 
   foreach pin [partition_pins] {
     set pin_name [get_full_name $pin]

@@ -62,6 +62,13 @@ set register_clock_roots {u_top_clkmux.u_mux}
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 10
 
+# shift clock balance
+# In shift mode the ring station runs on the same scan clock as the core registers, and its chain joins
+# theirs, so its root stands beside the core root and its tree is delayed to end where theirs does.
+set shift_balanced_roots {u_ring_clkmux.u_mux ring_clk}
+set shift_root_offset 4.0
+set cts_gate_copies 0
+
 # global route and ECO
 # Hold is repaired to the bare limit on routed wires, and only at ends that miss it, since padding there
 # adds thousands of buffers to ends that already meet hold, and the d2d_rx inputs leave no room for it at SS.
