@@ -85,7 +85,18 @@
   "timescale": "1ns/1ps",
   "instance": "dut.u_chan0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=order",
+   "+test=backpressure",
+   "+test=errors",
+   "+test=linkdrop",
+   "+test=core_reset",
+   "+test=ring_reset",
+   "+test=mbist",
+   "+test=shift",
+   "+test=settings",
+   "+test=starve"
   ]
  },
  "spec": "doc/specification.rst",
