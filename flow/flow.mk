@@ -109,7 +109,7 @@ chains-mcp_channel chains-mcp_top: chains-%: $(FLOW_BUILD)/%/$(CHECK_STAGE).odb
 	$(call flow_env,$*) DB=$< $(PNR) $(PNR_FLAGS) scripts/chain_report.tcl
 
 power-sources: $(FLOW_BUILD)/mcp_top/1_floorplan.odb
-	$(call flow_env,mcp_top) DB=$< OUT=$(FLOW_BUILD)/mcp_top/power_sources.toml $(PNR) $(PNR_FLAGS) \
+	$(call flow_env,mcp_top) DB=$< OUT=signoff/mcp_top.power.toml $(PNR) $(PNR_FLAGS) \
 	  scripts/power_sources.tcl
 
 picture-mcp_channel picture-mcp_top: picture-%: $(FLOW_BUILD)/%/2_place.def

@@ -1,4 +1,4 @@
-include = "signoff/mcp_top.limits.toml"
+include = ["signoff/mcp_top.limits.toml", "signoff/mcp_top.power.toml"]
 design = "design.json"
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
@@ -52,6 +52,12 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every request is one 64-byte line, so the byte address bits [5:0] are ignored (Arcadel-MCP interface, AXI4 slave)"
 
 [[crossing]]
 scheme = "reset"
