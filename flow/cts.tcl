@@ -242,7 +242,7 @@ proc repeater_chain {iterm name} {
 set balance_corner fast
 set delay_cells {}
 foreach iterm $branch_inputs {
-  set name [string map {. _ [ {} ] {}} [[$iterm getInst] getName]]_feed
+  set name [regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_feed
   puts "cts: [repeater_chain $iterm $name] repeaters from the clock port to [[$iterm getInst] getName]"
 }
 if {[llength [partition_pins]]} {
