@@ -86,8 +86,12 @@ foreach {side delay} {setup max hold min} {
 # two registers are compared where both registers are on one clock and on different levels. In shift mode
 # neighbouring partitions are on different phases, so only the top and u_chan0 share a clock there.
 proc level_of {pin} {
-  if {[regexp {^(g_chan\[[0-9]+\]\.u_chan)/} [get_full_name $pin] -> instance]} {
-    return $instance
+  global partitions
+  set name [get_full_name $pin]
+  foreach partition $partitions {
+    if {[string first "[get_full_name $partition]/" $name] == 0} {
+      return [get_full_name $partition]
+    }
   }
   return top
 }

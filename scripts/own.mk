@@ -4,7 +4,7 @@ OWN_DIR ?= $(BUILD)/own
 OWN_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # final views of each level
-OWN_STAGE ?= 4_route
+OWN_STAGE ?= 5_eco
 OWN_TOP_NETLIST ?= $(BUILD)/mcp_top/$(OWN_STAGE).v
 OWN_TOP_SPEF ?= $(BUILD)/mcp_top/$(OWN_STAGE).spef
 OWN_TOP_DB ?= $(BUILD)/mcp_top/$(OWN_STAGE).odb
