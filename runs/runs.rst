@@ -27,6 +27,11 @@ r12     mcp_top      bench, mutants   -           -           -           -     
 r13     mcp_channel  trial, 2 modes   -10.6 ps    not read    -12.0 ps    -            -          69.2%
 r13     mcp_channel  detailed route   -227.9 ps   -59.0 ns    +8.2 ps     not read     not read   69.4%
 r13     mcp_top      clock tree       -7.4 ps     -291.6 ps   -4.1 ps     -            -          68.4%
+r14     mcp_channel  ECO (5_eco)      +17.0 ps    0           +10.6 ps    0            0          69.8%
+r14     mcp_channel  whole sign-off   met         0           met         -            0          69.8%
+r14     mcp_top      detailed route   -           -           -           0            213        69.1%
+r14     mcp_top      ECO (5_eco)      -5.0 ps     -116.5 ps   -7.4 ps     0            0          69.2%
+r14     mcp_top      sign-off timing  -7.7 ps     not read    -7.3 ps     -            0          69.2%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -34,3 +39,8 @@ route left violations and could not be extracted. Row r10's hold figure is
 shift mode at FF; functional hold passed. Row r13's partition line is R11's
 routed database timed in both modes before any repair; its hold figure is shift
 mode at FF.
+
+Row r14's third line is the top's first route, on partition views whose
+abstract closed each edge up to the pins; it was not extracted. The hold
+column of rows r14 is func mode; the partition's sign-off met every mode
+and corner, and the top's shift-mode hold at SS is -30.8 ps.

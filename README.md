@@ -13,39 +13,39 @@ with 37 SRAM macros.
 
 ![layout of mcp_top with its four partitions](doc/layout.png)
 
-The design is **not signed off**. The partition is routed, repaired and
-streamed to GDS, and misses sign-off by a few picoseconds; the top is placed
-and its clock tree is balanced to the partitions, but its detailed route
-still has router violations. The table gives every target against what was
-measured, with the run record (in `runs/`) and the commit of the design it
-was measured on.
+The design is **not signed off**. Both levels are routed with no router
+violation, repaired by ECO on the extracted layout and streamed to GDS. The
+partition meets every timing check of the sign-off command in all three
+modes and corners; the top misses by 7.7 ps at its die-to-die receive
+inputs. IR drop, port buffers on the partition's scan ports, flat timing,
+the boundary skew and the mutant score are open. The table gives every
+target against what was measured, with the run record (in `runs/`).
 
 ## Targets
 
-Figures come from the RTL of commit 9709d54 unless the run column says
-otherwise (the later RTL commit 45c0714 changed only simulation assertions, not
-the netlists); the run records are in `runs/`.
+Layout figures come from run R14 (partition flow of commit 0d50b40, top
+flow of commit f7c1b65, sign-off runs on commit ba539d1), all on the RTL of
+commit 45c0714; other rows name their run. The run records are in `runs/`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput, `bench_lines_per_kcycle` | at least 995 | 998 (default stream); 986 to 1003 over seeds 1 to 10 | sign-off bench | met on the default stream, weak (review B2) |
-| AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 (8 near, 10 far, all phases) | sign-off bench | met |
-| setup at SS, partition | 0 ps | -3.1 ps after the ECO stage (flow), -9.4 ps at sign-off | r11, r10 | open |
-| hold, partition | 0 ps | +26.9 ps SS, +10.1 ps FF in func; -15.2 ps FF in shift | r08, r10 | open |
-| setup and hold, top | 0 ps | +58.9 ps placed; -62.1 ps at global route, detailed route not clean | r11, r09 (RTL of 03:54) | open |
-| flat setup and hold across the levels, every mode, SS and FF | 0 ps | func SS setup -175 ps, hold -125 ps on a trial route | own script on r05's route (RTL 8ad91dc) | open |
-| boundary registers across levels at FF | within 15 ps | 17 ps between means, 32 ps worst pair | r09 | open |
-| SLVT share of cells | at most 32% | partition 9.5%, top 12.0% | r08, r05 | met |
-| hold buffers | under 7% of cell area | partition 5.57%, top 5.29% at global route | r08, r09 | met for the partition |
-| static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | partition alone 4.19% VDD, 3.18% VSS at 1.0 x in func; top and shift not measured | r10 | open |
-| scan chain length | at most 2,500 flops | partition 2,418, top 2,432 | r11, layout check | met |
+| throughput, `bench_lines_per_kcycle` | at least 995 | 998 (default stream); 986 to 1003 over seeds 1 to 10 | CI sign-off bench, r12 | met on the default stream, weak (review B2) |
+| AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 (8 near, 10 far, all phases) | CI sign-off bench | met |
+| setup and hold, partition, every mode and corner | 0 ps | all met at sign-off; flow after ECO +17.0 ps setup at SS, +10.6 ps hold at FF, shift mode included | r14 | met |
+| setup and hold, top, every mode and corner | 0 ps | func SS setup -7.7 ps and FF hold -7.3 ps, shift SS hold -30.8 ps, all at the d2d receive inputs | r14 | open |
+| flat setup and hold across the levels | 0 ps | func SS setup -63.6 ps (d2d outputs), FF hold -187.8 ps (ring station inputs) | r14, own check | open |
+| boundary registers across levels at FF | within 15 ps | 173.1 ps top to partition (ring clock), 80.8 ps between partitions | r14, own check | open |
+| SLVT share of cells | at most 32% | partition 16.4%, top 14.4% | r14 | met |
+| hold buffers | under 7% of cell area | partition 4.54%, top 4.76% | r14 | met |
+| static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | partition 4.19% VDD, 3.18% VSS at 1.0 x in func; top not yet read | r14 | open |
+| scan chain length | at most 2,500 flops | partition 2,425, top 2,431 | CI layout check | met |
 | scan shift through every chain | all 40 chains | 40 of 40 with an edge-aligned tester, all four phases | own script on r05's netlists (RTL 8ad91dc) | met on a trial netlist |
-| MBIST on all 37 macros | passes in netlist simulation | passes with all four partitions as synthesized netlists and the top in RTL, from three random starts and all ones; the top's netlist not yet run | r13 | open for the top's netlist |
-| gate-level simulation of the bench | every run from random starts | partition: every run passes on the synthesized and final netlists; top netlist not yet run | r13 (commit 45c0714) | met for the partition |
-| coverage of lines and branches | 90% each | passed | sign-off coverage | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 65% (13 of 20) | r12 | open |
-| router violations | 0 | partition 0, top 1,088 | r11, r09 | open |
-| equivalence, LVS, DRC of the partition | pass | pass (sign-off run) | r10 | met |
+| MBIST on all 37 macros | passes in netlist simulation | passes with all four partitions as synthesized netlists and the top in RTL; the top's netlist not yet run | r13 | open for the top's netlist |
+| gate-level simulation of the bench | every run from random starts | partition passes on the synthesized and final netlists (r13, r14) | r14 | met for the partition |
+| coverage of lines and branches | 90% each | top passed (CI); partition passed with all twelve tests (86.9% with the workload alone) | r14 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 65% (13 of 20) | CI, r12 | open |
+| router violations | 0 | partition 0, top 0 | r14 | met |
+| equivalence, LVS, DRC | pass | partition pass; top equivalence and LVS pass | r14 | met for the partition |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -56,33 +56,40 @@ machine's sign-off limit of about 110,000 synthesized cells per level.
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (`doc/`), the
-review table with all design-review findings, the second review's six cases
-and the models' cases (`doc/design_review.rst`), the two protocol models
-(`make model`), the RTL at full size, the testbench with its device and
-reference models (all twelve runs pass), constraints for the three modes at
-both levels, early sign-off of both levels, the partition's layout from
-synthesis through routing, ECO and GDS with 0 router violations, and the
-project's own checks (flat timing, cell shares, IR budget, scan shift).
+review table with all design-review findings (`doc/design_review.rst`), the
+two protocol models (`make model`), the RTL at full size, the testbench with
+its device and reference models (all twelve runs pass at both levels),
+constraints for the three modes at both levels, early sign-off of both
+levels, and both levels' layout from synthesis through placement, clock
+tree, routing, ECO and GDS with no router violation. The partition's whole
+sign-off run (R14) passed every timing, routing, DRC, LVS, equivalence,
+gate-level, crossing and grid check. The top's sign-off run passed
+equivalence, LVS, structure, crossings, grid and placement.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
-- partition setup (-9.4 ps at sign-off) and shift-mode hold (-15.2 ps), and
-  buffers on its 363 chain ports (the sign-off command's electrical check).
-  A trial that repaired shift-mode hold in the ECO stage and buffered every
-  port made the routed partition far slower (-227.9 ps) and was taken back
-  (r13);
-- the top's detailed route (1,088 violations at the d2d receive logic), so
-  the top has no routed timing, GDS or whole sign-off run yet;
-- flat timing and the 15 ps boundary skew, IR drop in both modes, MBIST in
-  netlist simulation, the mutant score;
+- the top's timing at the d2d receive inputs (-7.7 ps setup at SS, -7.3 ps
+  hold at FF, -30.8 ps hold in shift mode), where the input budget leaves
+  no window at both corners;
+- flat timing with the partitions as netlists, and the 15 ps boundary skew
+  (173.1 ps on the ring clock, whose top tree is now delayed for shift
+  mode, and 80.8 ps between partitions);
+- IR drop: the partition drops 4.19% on VDD against 0.6%, its grid fed
+  over only 17 pin shapes on M7;
+- buffers on 12 partition ports (the scan ports, stitched after the port
+  buffers go in, and one data port whose buffer a repair removed), and the
+  56 unread `dn_cmd` inputs of the partition;
+- the mutant score (80% and 65% against 85% and 70%);
 - two weaknesses found by the bench and not yet fixed: the refresh round
   robin restarts at a core reset (review B1), and the throughput's spread
   over random streams reaches below 995 (review B2);
-- the partition's IR drop (4.19% on VDD against 0.6%, its grid fed over only
-  17 pin shapes on M7, r10);
 - the assertions of `mcp_axi_in`, `mcp_chain_end` and `mcp_id_park` can
   still act before the first clock edge has applied reset from a random
   start (r13), which the four starts of the sign-off command did not show;
+- MBIST and the bench on the top's netlist;
+- the partition's whole sign-off run of R14 was stopped by the machine's
+  memory limit during its last timing audit, so it has no verdict line,
+  and the top's run had not finished when these figures were written;
 - RTL freeze has not been declared.
 
 ## Using the repository
@@ -94,6 +101,7 @@ Open, each with its figure in `signoff/pending` or the review table:
 | `make xcheck` | the four-state run in which no control output may be unknown after reset |
 | `make model` | the two protocol models (not in CI) |
 | `make route`, `make gds`, `make views` | the layout flow stage by stage; each stage saves its database and DEF under `build/<level>/` |
+| `make power-sources` | the top's bump feed points on M9, written to `signoff/mcp_top.power.toml` for the sign-off command's grid and IR checks |
 | `make signoff` | every level through the whole sign-off command, then the project's own checks |
 
 The project needs the installed sign-off command `signoff`, which is its
