@@ -17,6 +17,7 @@ class mcp_axi_request;
   longint      accept_cycle = -1;
   longint      done_cycle = -1;
   int          beats_seen = 0;
+  bit [1:0]    resp = 0;
   bit          lossy = 0;
   bit          failed = 0;
   bit          open_at_drop = 0;

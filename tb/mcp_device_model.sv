@@ -99,6 +99,7 @@ class mcp_device_model;
   longint     wbclr_cycle[8];
   longint     prea_cycle[8];
   longint     refpb_cycle[8];
+  int         refpb_bank[8];
   int         commands;
   int         reads;
   int         writes;
@@ -388,6 +389,7 @@ class mcp_device_model;
           fail($sformatf("%s: REFPB %0d after REFPB of the same bank", where, a - t_refpb[g][bank]));
         t_refpb[g][bank] = a;
         refpb_cycle[g] = cycle;
+        refpb_bank[g] = bank;
         refpb_count[g]++;
         refreshes++;
       end

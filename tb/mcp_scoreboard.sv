@@ -130,6 +130,8 @@ class mcp_scoreboard;
     if (last != final_beat)
       fail($sformatf("cycle %0d: %s beat %0d has RLAST %0b", cycle, request.describe(), request.beats_seen, last));
     request.beats_seen++;
+    if (resp != 0)
+      request.resp = resp;
     if (final_beat || last) begin
       request.done_cycle = cycle;
       void'(reads[id].pop_front());
@@ -147,6 +149,7 @@ class mcp_scoreboard;
       return;
     end
     request = writes[id].pop_front();
+    request.resp = resp;
     outstanding--;
     if (!request.allowed[resp])
       fail($sformatf("cycle %0d: %s got B resp %0d, allowed mask %b", cycle, request.describe(), resp,

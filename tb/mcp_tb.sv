@@ -678,11 +678,73 @@ module mcp_tb;
       end
     end
     drain(2000);
+    hits_before_conflict();
     check_issue_counts();
     $display("write lines that end inside a field: %0d with a line behind, %0d with padding", device.chained_lines,
              device.padded_lines);
     if (device.chained_lines == 0 || device.padded_lines == 0)
       fail("the next-line flag was not seen both set and clear");
+  endtask
+
+  // twelve reads open a row on four pseudo-channels at a time. Reads to another row of the bank arrive once tRAS
+  // has passed, five cycles apart so that some are checked clear of the RD spacing, while most of the row hits
+  // still wait. None may have the bank precharged ahead of the hits. The bank is chosen half a refresh round away,
+  // so no refresh falls due on it meanwhile.
+  task automatic hits_before_conflict();
+    for (int round = 0; round < 2; round++) begin
+      mcp_axi_request hits[8][$];
+      mcp_axi_request conflicts[8][$];
+      bit [5:0]       bank[8];
+      bit [13:0]      row[8];
+      int             waited;
+      bit             open;
+
+      for (int g = round; g < 8; g += 2) begin
+        bank[g] = 6'(device.refpb_bank[g] + 32);
+        row[g] = 14'($urandom);
+      end
+      for (int k = 0; k < 12; k++)
+        for (int g = round; g < 8; g += 2)
+          hits[g].push_back(driver.read(8'(80 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank[g],
+                                                                                                    row[g], 5'(2 * k)))));
+
+      waited = 0;
+      open = 0;
+      while (!open && waited < 200) begin
+        cycles(1);
+        waited++;
+        open = driver.ar_queue.size() == 0;
+        for (int g = round; g < 8; g += 2)
+          open &= device.bank_open[g][bank[g]] && device.open_row[g][bank[g]] == row[g];
+      end
+      if (!open)
+        fail("the row-hit reads did not open their rows");
+      for (int k = 0; k < 6; k++) begin
+        for (int g = round; g < 8; g += 2)
+          conflicts[g].push_back(driver.read(8'(88 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g),
+                                                                                  bank[g], 14'(row[g] + 1), 5'(2 * k + 1)))));
+        cycles(5);
+      end
+      drain(2000);
+
+      for (int g = round; g < 8; g += 2) begin
+        longint last_hit;
+        longint first_conflict;
+        last_hit = 0;
+        first_conflict = 64'h3fff_ffff_ffff_ffff;
+        foreach (hits[g][k])
+          if (device.column_cycle[hits[g][k].line()] > last_hit)
+            last_hit = device.column_cycle[hits[g][k].line()];
+        foreach (conflicts[g][k])
+          if (device.column_cycle[conflicts[g][k].line()] < first_conflict)
+            first_conflict = device.column_cycle[conflicts[g][k].line()];
+        $display("pc %0d: row hits taken from cycle %0d, last RD in cycle %0d, other row taken from cycle %0d, first RD in %0d",
+                 g, hits[g][0].accept_cycle, last_hit, conflicts[g][0].accept_cycle, first_conflict);
+        if (first_conflict < last_hit)
+          fail($sformatf("pc %0d bank %0d: RD for row %0d in cycle %0d, ahead of a row hit to the open row in cycle %0d",
+                         g, bank[g], row[g] + 1, first_conflict, last_hit));
+      end
+    end
   endtask
 
   // every window, read-slot set and write store fills, four pseudo-channels at a time so that the ingress
@@ -762,6 +824,50 @@ module mcp_tb;
     driver.b_ready_rate = 50;
     drain(4000);
     check_issue_counts();
+  endtask
+
+  // on each pseudo-channel in turn, two reads of one id take the top read slots behind 61 others. The older one
+  // goes to the bank that was refreshed last, behind 46 more reads to it, so it waits out tRFCpb and their RDs.
+  // The younger has its line long before and must still leave second. Reads to the other pseudo-channel of the
+  // partition hold its R credits, so no slot is freed while the slots fill.
+  task automatic late_head_of_id();
+    for (int g = 0; g < 8; g++) begin
+      bit [5:0]       bank;
+      bit [13:0]      row;
+      longint         refresh;
+      int             waited;
+      mcp_axi_request older;
+      mcp_axi_request younger;
+
+      driver.r_ready_rate = 0;
+      for (int i = 0; i < 8; i++)
+        void'(driver.read(8'(160 + i), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g ^ 1), 6'($urandom),
+                                                                                       14'($urandom), 5'($urandom)))));
+      cycles(150);
+      for (int i = 0; i < 15; i++)
+        void'(driver.read(8'(170 + i), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), 6'($urandom),
+                                                                                       14'($urandom), 5'($urandom)))));
+      cycles(200);
+
+      refresh = device.refpb_cycle[g];
+      waited = 0;
+      while (device.refpb_cycle[g] == refresh && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      bank = 6'(device.refpb_bank[g]);
+      row = 14'($urandom);
+      for (int i = 0; i < 46; i++)
+        void'(driver.read(8'(190), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank, row, 5'(i)))));
+      older = driver.read(8'(191), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank, row, 5'd31)));
+      younger = driver.read(8'(191), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), 6'(bank + 32),
+                                                                                      14'($urandom), 5'($urandom))));
+      cycles(80);
+      driver.r_ready_rate = 100;
+      drain(2000);
+      $display("pc %0d: younger read of id 191 has its RD in cycle %0d, the older in cycle %0d", g,
+               device.column_cycle[younger.line()], device.column_cycle[older.line()]);
+    end
   endtask
 
   task automatic run_errors();
@@ -902,6 +1008,56 @@ module mcp_tb;
       fail("no WR was on the link at a drop");
     if (model.lost_left() > 0)
       fail($sformatf("%0d lines left out by the device did not end in SLVERR", model.lost_left()));
+    completed_reads_at_drop();
+  endtask
+
+  // every read slot of every pseudo-channel holds a line that is back, kept there by R back-pressure, when the
+  // link drops. Those reads no longer wait for their lines, so they must end OKAY.
+  task automatic completed_reads_at_drop();
+    mcp_axi_request held[$];
+    longint         drop_cycle;
+    int             checked[8];
+
+    device.drops_left = 0;
+    driver.r_ready_rate = 0;
+    for (int i = 0; i < 66; i++)
+      for (int g = 0; g < 8; g++)
+        held.push_back(driver.read(8'(8 * (i % 12) + g),
+                                   mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), 6'($urandom), 14'($urandom),
+                                                                                    5'($urandom)))));
+    cycles(1400);
+    @(negedge clk);
+    d2d_link_up = 0;
+    drop_cycle = cycle;
+    cycles(100);
+    @(negedge clk);
+    d2d_link_up = 1;
+    cycles(1);
+    wait_startup(cycle);
+    driver.r_ready_rate = 100;
+    drain(2000);
+
+    // the line reaches its slot within about a dozen cycles of d2d_rx_flit
+    checked = '{default: 0};
+    foreach (held[i]) begin
+      bit [27:0] line;
+      int        g;
+      int        back;
+      line = held[i].line();
+      g = mcp_ref_model::pc_of(line);
+      if (!device.column_cycle.exists(line))
+        continue;
+      back = int'(drop_cycle - device.column_cycle[line] - device.rd_return[g / 2]);
+      if (back < 20)
+        continue;
+      checked[g]++;
+      if (held[i].resp != 0)
+        fail($sformatf("%s: line back %0d cycles before the link drop, but the read ended with resp %0d",
+                       held[i].describe(), back, held[i].resp));
+    end
+    for (int g = 0; g < 8; g++)
+      if (checked[g] < 60)
+        fail($sformatf("pc %0d: only %0d reads had their lines back before the link drop", g, checked[g]));
   endtask
 
   task automatic run_core_reset();
@@ -1145,6 +1301,7 @@ module mcp_tb;
     check_age(old_read);
     check_age(old_write);
     drain(4000);
+    late_head_of_id();
     check_issue_counts();
   endtask
 
