@@ -148,6 +148,24 @@ proc read_mode_constraints {} {
   set_mode func
 }
 
+# the buffers that buffer_ports put on the ports
+proc port_buffers {} {
+  set cells {}
+  foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db [file join $build_dir $stage.odb]

@@ -15,6 +15,18 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 global_placement -skip_io -density $place_density
 stitch_scan_chains $scan_chain_count $scan_chain_limit [file join $build_dir scan_chains.tsv]
 
+# The scan ports are joined to the chains only now, so they get their buffers here. Repairs that rebuild
+# logic would otherwise take a port buffer into the gate behind it.
+set index 0
+foreach port [get_ports {scan_in* scan_out*}] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne "" && [llength [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net] -filter "ref_name =~ BUF*"]] == 0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name scan_port_$index
+    incr index
+  }
+}
+set_dont_touch [port_buffers]
+
 # timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
 
