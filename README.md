@@ -43,7 +43,7 @@ commit 45c0714; other rows name their run. The run records are in `runs/`.
 | MBIST on all 37 macros | passes in netlist simulation | passes with all four partitions as synthesized netlists and the top in RTL; the top's netlist not yet run | r13 | open for the top's netlist |
 | gate-level simulation of the bench | every run from random starts | partition passes on the synthesized and final netlists (r13, r14) | r14 | met for the partition |
 | coverage of lines and branches | 90% each | top passed (CI); partition passed with all twelve tests (86.9% with the workload alone) | r14 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 65% (13 of 20) | CI, r12 | open |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) in control | r15 | open for all, met for control |
 | router violations | 0 | partition 0, top 0 | r14 | met |
 | equivalence, LVS, DRC | pass | partition pass; top equivalence and LVS pass | r14 | met for the partition |
 
@@ -76,10 +76,13 @@ Open, each with its figure in `signoff/pending` or the review table:
   mode, and 80.8 ps between partitions);
 - IR drop: the partition drops 4.19% on VDD against 0.6%, its grid fed
   over only 17 pin shapes on M7;
-- buffers on 12 partition ports (the scan ports, stitched after the port
-  buffers go in, and one data port whose buffer a repair removed), and the
-  56 unread `dn_cmd` inputs of the partition;
-- the mutant score (80% and 65% against 85% and 70%);
+- buffers on 12 partition ports at sign-off (the scan ports, stitched
+  after the port buffers went in, and one data port whose buffer a repair
+  removed); the flow now buffers them (commit 8f069b3), which has not yet
+  been through sign-off; and the 56 unread `dn_cmd` inputs of the
+  partition;
+- the mutant score over all mutants (80% against 85%; control is 90%
+  against 70%, r15);
 - two weaknesses found by the bench and not yet fixed: the refresh round
   robin restarts at a core reset (review B1), and the throughput's spread
   over random streams reaches below 995 (review B2);
