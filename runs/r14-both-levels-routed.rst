@@ -172,7 +172,40 @@ record was written, give::
     func  FF  hold  -7.3 ps   d2d_rx_flit[502] to u_flit_unpack.rx_data[502]
     shift SS  hold  -30.8 ps  d2d_rx_flit[266] to u_flit_unpack.rx_data[266]
 
-Placement, size, structure, grid, equivalence, crossings and LVS passed.
+Placement, size, structure, grid, equivalence, crossings, LVS, the RTL
+check, macros, parasitics and corners passed. The slack check failed on
+these ends alone (7 of 63 items)::
+
+    fail setup/func/SS: -0.007688 ns, d2d_rx_flit[438] to u_flit_unpack.rx_data[438]$_DFF_P_/D; 60 of 46253 endpoints miss
+    fail hold/func/FF: -0.007322 ns, d2d_rx_flit[502] to u_flit_unpack.rx_data[502]$_DFF_P_/D; 139 of 46201 endpoints miss
+    fail hold/shift/SS: -0.030836 ns, d2d_rx_flit[266] to u_flit_unpack.rx_data[266]$_DFF_P_/D; 487 of 46176 endpoints miss
+
+The electrical check failed on slew at the partitions' chain inputs::
+
+    fail slew/func/SS: 349 pins over; worst u_chan2/dn_rsp_data[9] 0.3508 ns (at most 0.247)
+    fail slew/func/FF: 10 pins over; worst u_chan0/dn_rsp_data[333] 0.2875 ns (at most 0.2402)
+
+The chain nets cross the channels without buffers, from a partition's
+output port buffer to the next partition's input pin. Those buffers now sit
+with the logic, away from the edge, and the repairs had sized them down to
+BUFx2, so the wire to the edge and across the channel arrives slow. The
+flow of commit 8f069b3 keeps every port buffer at its inserted size; that
+the slew then meets the limit has not been checked.
 The receive registers take the d2d inputs through the port buffer and hold
 buffers alone. With 5% derates on a tree of about 615 ps at SS and 363 ps
 at FF, the 553 ps input budget leaves no window that meets both corners.
+
+Port buffers kept through the repairs
+-------------------------------------
+
+Commit 8f069b3 buffers the scan ports after stitching and keeps every port
+buffer at its inserted size. CI's command on a clean checkout of commit
+c6852f8 (8 threads, 28 min 19 s, exit status 0) then reads::
+
+    mcp_channel: 5_eco: wns 11.0 ps, tns 0.0 ps, utilization 69.4%, cells 127750, slvt 9.0%, hold buffers 9026 (4.32% of cell area)
+    mcp_top: 2_place: wns 22.3 ps, tns 0.0 ps, utilization 65.1%, cells 77808, slvt 5.6%, hold buffers 0 (0.00% of cell area)
+
+against +17.0 ps and +56.3 ps before. A scan of the partition's final
+netlist found no port that meets logic other than a buffer or an inverter,
+except ``test_mode`` at its clock mux. Neither level has been through
+sign-off with this flow, and the top has not been routed with it.

@@ -32,6 +32,7 @@ r14     mcp_channel  whole sign-off   met         0           met         -     
 r14     mcp_top      detailed route   -           -           -           0            213        69.1%
 r14     mcp_top      ECO (5_eco)      -5.0 ps     -116.5 ps   -7.4 ps     0            0          69.2%
 r14     mcp_top      sign-off timing  -7.7 ps     not read    -7.3 ps     -            0          69.2%
+r14     mcp_channel  ECO (CI, fix)    +11.0 ps    0           +10.2 ps    0            0          69.4%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed

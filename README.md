@@ -26,6 +26,10 @@ target against what was measured, with the run record (in `runs/`).
 Layout figures come from run R14 (partition flow of commit 0d50b40, top
 flow of commit f7c1b65, sign-off runs on commit ba539d1), all on the RTL of
 commit 45c0714; other rows name their run. The run records are in `runs/`.
+The flow at the head of the repository keeps the port buffers through the
+repairs (commit 8f069b3); CI's run of it on commit c6852f8 reads +11.0 ps
+setup at SS for the partition after ECO and +22.3 ps for the placed top,
+and it has not been through sign-off yet.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -64,13 +68,17 @@ levels, and both levels' layout from synthesis through placement, clock
 tree, routing, ECO and GDS with no router violation. The partition's whole
 sign-off run (R14) passed every timing, routing, DRC, LVS, equivalence,
 gate-level, crossing and grid check. The top's sign-off run passed
-equivalence, LVS, structure, crossings, grid and placement.
+equivalence, the RTL check, LVS, structure, crossings, grid, macros,
+parasitics, corners and placement.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
 - the top's timing at the d2d receive inputs (-7.7 ps setup at SS, -7.3 ps
   hold at FF, -30.8 ps hold in shift mode), where the input budget leaves
   no window at both corners;
+- slew at 349 partition chain inputs in the top's sign-off at SS (350.8 ps
+  against 247 ps), where the partitions' output port buffers sit away from
+  the edge;
 - flat timing with the partitions as netlists, and the 15 ps boundary skew
   (173.1 ps on the ring clock, whose top tree is now delayed for shift
   mode, and 80.8 ps between partitions);
