@@ -209,3 +209,24 @@ against +17.0 ps and +56.3 ps before. A scan of the partition's final
 netlist found no port that meets logic other than a buffer or an inverter,
 except ``test_mode`` at its clock mux. Neither level has been through
 sign-off with this flow, and the top has not been routed with it.
+
+IR drop and gate-level runs of the top
+--------------------------------------
+
+The whole run was still in its timing audit, routing and DRC checks when
+this record was closed; IR and the gate-level runs were taken in a run of
+their own on the same commit (``--only ir,gatesim``)::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 1.9497 % (at most 1.8), 13.6 mV at clkbuf_0_clk (447.93, 1.62)
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=workload: fails from seed2, seed3, ones: Assertion failed in
+            mcp_tb.dut.u_u_chan1.g_pc[0].g_on.u_pc.u_sched.u_window.window_contiguous
+
+VDD passed. The worst VSS drop is at the clock root buffer on the south
+edge, 23 um below the first bump row. Every gate-level run fails from the
+same random starts at an assertion of the partition's RTL, which runs
+behind the top's netlist before the top's reset stages have acted: the
+same kind of early assertion that was qualified in the top's own modules in
+R13. The routing and DRC checks of the top and its timing audit did not
+finish before the session ended.

@@ -41,11 +41,11 @@ and it has not been through sign-off yet.
 | boundary registers across levels at FF | within 15 ps | 173.1 ps top to partition (ring clock), 80.8 ps between partitions | r14, own check | open |
 | SLVT share of cells | at most 32% | partition 16.4%, top 14.4% | r14 | met |
 | hold buffers | under 7% of cell area | partition 4.54%, top 4.76% | r14 | met |
-| static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | partition 4.19% VDD, 3.18% VSS at 1.0 x in func; top not yet read | r14 | open |
+| static IR drop at 1.25 x peak per rail, both modes | at most 3% (1.8% top, 0.6% partition at 1.0 x) | partition 4.19% VDD, 3.18% VSS; top 1.95% VSS (VDD met), at 1.0 x in func | r14 | open |
 | scan chain length | at most 2,500 flops | partition 2,425, top 2,431 | CI layout check | met |
 | scan shift through every chain | all 40 chains | 40 of 40 with an edge-aligned tester, all four phases | own script on r05's netlists (RTL 8ad91dc) | met on a trial netlist |
 | MBIST on all 37 macros | passes in netlist simulation | passes with all four partitions as synthesized netlists and the top in RTL; the top's netlist not yet run | r13 | open for the top's netlist |
-| gate-level simulation of the bench | every run from random starts | partition passes on the synthesized and final netlists (r13, r14) | r14 | met for the partition |
+| gate-level simulation of the bench | every run from random starts | partition passes on the synthesized and final netlists; the top's netlist fails from three starts at an early assertion | r14 | open |
 | coverage of lines and branches | 90% each | top passed (CI); partition passed with all twelve tests (86.9% with the workload alone) | r14 | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) in control | r15 | open for all, met for control |
 | router violations | 0 | partition 0, top 0 | r14 | met |
@@ -82,7 +82,8 @@ Open, each with its figure in `signoff/pending` or the review table:
 - flat timing with the partitions as netlists, and the 15 ps boundary skew
   (173.1 ps on the ring clock, whose top tree is now delayed for shift
   mode, and 80.8 ps between partitions);
-- IR drop: the partition drops 4.19% on VDD against 0.6%, its grid fed
+- IR drop: the top drops 1.95% on VSS against 1.8%, at the clock root on
+  the south edge; the partition drops 4.19% on VDD against 0.6%, its grid fed
   over only 17 pin shapes on M7;
 - buffers on 12 partition ports at sign-off (the scan ports, stitched
   after the port buffers went in, and one data port whose buffer a repair
@@ -97,10 +98,13 @@ Open, each with its figure in `signoff/pending` or the review table:
 - the assertions of `mcp_axi_in`, `mcp_chain_end` and `mcp_id_park` can
   still act before the first clock edge has applied reset from a random
   start (r13), which the four starts of the sign-off command did not show;
-- MBIST and the bench on the top's netlist;
+- the bench on the top's netlist fails from random starts at an
+  assertion of the partition's RTL that acts before reset (R14), and MBIST
+  has not been run on the top's netlist;
 - the partition's whole sign-off run of R14 was stopped by the machine's
   memory limit during its last timing audit, so it has no verdict line,
-  and the top's run had not finished when these figures were written;
+  and the top's run had not finished its routing, DRC and timing audit
+  checks when these figures were written;
 - RTL freeze has not been declared.
 
 ## Using the repository
