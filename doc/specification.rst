@@ -137,7 +137,10 @@ Check-and-issue
    most one command per cycle (see Scheduling).
 
 Refresh timer
-   Issues one per-bank refresh every tREFIpb, banks in round-robin order.
+   Issues one per-bank refresh every tREFIpb, banks in round-robin order. A
+   core reset returns the order to bank 0, and the first round after it runs
+   at one refresh every tREFIpb / 2 (30 cycles), so that a bank whose turn was
+   near when the reset came is still refreshed within the device's limit.
 
 Write store
    One ``fakeram7_64x256`` holding 32 write lines, two words per line. Lines

@@ -149,8 +149,17 @@ module mcp_axi_in #(
   end
 
 `ifndef SYNTHESIS
-  store_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store_push |-> store_count != COUNT_W'(STORE_DEPTH) || store_pop);
-  pop_of_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  store_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) store_push |-> store_count != COUNT_W'(STORE_DEPTH) || store_pop);
+  pop_of_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> head_valid);
 `endif
 
   // registered ready

@@ -172,8 +172,17 @@ module mcp_chain_end
   end
 
 `ifndef SYNTHESIS
-  rsp_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) up_rsp_valid |-> r_count != 3'(BUFFER_LINES) || r_pop);
-  b_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) up_b_valid |-> b_count != 3'(BUFFER_LINES) || b_pop);
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  rsp_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) up_rsp_valid |-> r_count != 3'(BUFFER_LINES) || r_pop);
+  b_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) up_b_valid |-> b_count != 3'(BUFFER_LINES) || b_pop);
 `endif
 
   // chain end registers for credits and ready

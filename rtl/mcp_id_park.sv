@@ -237,8 +237,17 @@ module mcp_id_park
   assign park_ready = !match_any && zero && zero_id == head_req.id;
 
 `ifndef SYNTHESIS
-  parked_go_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_go |-> slot_valid[pick] && slot_ready[pick]);
-  go_with_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cand_go |-> cand_id_ok);
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  parked_go_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) slot_go |-> slot_valid[pick] && slot_ready[pick]);
+  go_with_id : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) cand_go |-> cand_id_ok);
 `endif
 
   // slots

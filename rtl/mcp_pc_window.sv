@@ -675,9 +675,18 @@ module mcp_pc_window
   end
 
 `ifndef SYNTHESIS
-  insert_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) new_valid |-> !valid[N-1]);
-  picked_on_arrival : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) new_picked |-> new_valid && in_read == '0);
-  window_contiguous : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((valid + 1'b1) & valid) == '0);
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  insert_into_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) new_valid |-> !valid[N-1]);
+  picked_on_arrival : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) new_picked |-> new_valid && in_read == '0);
+  window_contiguous : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ((valid + 1'b1) & valid) == '0);
 `endif
 
 endmodule
