@@ -92,6 +92,7 @@
    "+test=errors",
    "+test=linkdrop",
    "+test=core_reset",
+   "+test=refresh_reset",
    "+test=ring_reset",
    "+test=mbist",
    "+test=shift",

@@ -468,11 +468,29 @@ module mcp_tb;
       pool.push_back(28'($urandom));
   endtask
 
+  // cycle of the numbered REFPB (from 1) that the refresh timer owes, counted from the PREA of the start-up that
+  // followed a core reset
+  function automatic longint refresh_tick(longint startup, int number);
+    if (number <= 64)
+      return startup + number * (mcp_device_model::T_REFIPB / 2);
+    return startup + 64 * (mcp_device_model::T_REFIPB / 2) + (number - 64) * mcp_device_model::T_REFIPB;
+  endfunction
+
+  function automatic int refreshes_expected(longint startup, longint from_cycle, longint to_cycle);
+    int count;
+    count = 0;
+    for (int number = 1; refresh_tick(startup, number) < to_cycle; number++)
+      if (refresh_tick(startup, number) >= from_cycle)
+        count++;
+    return count;
+  endfunction
+
   // runs
   task automatic run_workload();
     longint start_lines;
     int     figure;
     int     refresh_start[8];
+    longint window_start;
 
     // the master queues what the port cannot take yet, so the offered load stays at one line per cycle
     gen_rate = 1000;
@@ -482,6 +500,7 @@ module mcp_tb;
     cycles(1200);
     start_lines = scoreboard.lines_done;
     refresh_start = device.refpb_count;
+    window_start = cycle;
     driver.ar_stalls = 0;
     driver.aw_stalls = 0;
     driver.w_stalls = 0;
@@ -492,10 +511,15 @@ module mcp_tb;
     $display("FIGURE lines_per_kcycle %0d", figure);
     gen_on = 0;
 
-    // one REFPB every tREFIpb (60 cycles) on every pseudo-channel, give or take one at each end of the window
-    for (int g = 0; g < 8; g++)
-      if (device.refpb_count[g] - refresh_start[g] < 8000 / 60 - 1 || device.refpb_count[g] - refresh_start[g] > 8000 / 60 + 1)
-        fail($sformatf("pc %0d sent %0d REFPB in 8000 cycles", g, device.refpb_count[g] - refresh_start[g]));
+    // the window still holds the end of the first round after reset, give or take one REFPB at each end
+    for (int g = 0; g < 8; g++) begin
+      int sent;
+      int expected;
+      sent = device.refpb_count[g] - refresh_start[g];
+      expected = refreshes_expected(device.prea_cycle[g], window_start, cycle);
+      if (sent < expected - 1 || sent > expected + 1)
+        fail($sformatf("pc %0d sent %0d REFPB in 8000 cycles, the refresh timer owes %0d", g, sent, expected));
+    end
     drain(4000);
     check_issue_counts();
   endtask
@@ -1114,6 +1138,168 @@ module mcp_tb;
     drain(4000);
   endtask
 
+  // REFPB seen by the device
+  int     refpb_logged[8];
+  int     refpb_banks[8][$];
+  longint refpb_cycles[8][$];
+
+  function void log_refreshes();
+    for (int g = 0; g < 8; g++)
+      if (device.refpb_count[g] != refpb_logged[g]) begin
+        refpb_logged[g] = device.refpb_count[g];
+        refpb_banks[g].push_back(device.refpb_bank[g]);
+        refpb_cycles[g].push_back(device.refpb_cycle[g]);
+      end
+  endfunction
+
+  // a core reset a few cycles before bank 63 has its turn in the second round, when it has waited a whole round.
+  // the order then starts again at bank 0, so bank 63 comes last and waits longest across the reset.
+  task automatic run_refresh_reset();
+    localparam int ROUND = 64;
+    localparam int STEADY = 20;
+    localparam int LEAD = 4;
+    longint due_cycle;
+    longint release_cycle;
+    longint startup[8];
+    longint last_refpb[8][ROUND];
+    longint next_refpb[8][ROUND];
+    int     fewest;
+    int     banks_left;
+    longint run_end;
+    longint worst;
+    int     worst_pc;
+    int     worst_bank;
+
+    fill_pool(64);
+    gen_rate = 600;
+    gen_pool_percent = 40;
+    gen_ids = 32;
+    gen_on = 1;
+    refpb_logged = device.refpb_count;
+
+    // up to bank 62 of the second round
+    fewest = 0;
+    while (fewest < 2 * ROUND - 1) begin
+      cycles(1);
+      log_refreshes();
+      fewest = refpb_cycles[0].size();
+      for (int g = 1; g < 8; g++)
+        if (refpb_cycles[g].size() < fewest)
+          fewest = refpb_cycles[g].size();
+    end
+
+    // next REFPB from the earliest of the last 16, since a REFPB can be late but never early
+    due_cycle = mcp_device_model::FOREVER;
+    for (int g = 0; g < 8; g++) begin
+      int count;
+      count = refpb_cycles[g].size();
+      for (int i = count - 16; i < count; i++)
+        if (refpb_cycles[g][i] + (count - i) * mcp_device_model::T_REFIPB < due_cycle)
+          due_cycle = refpb_cycles[g][i] + (count - i) * mcp_device_model::T_REFIPB;
+    end
+    while (cycle < due_cycle - LEAD)
+      cycles(1);
+    gen_on = 0;
+    core_reset_assert();
+    cycles(16);
+    core_reset_release();
+    release_cycle = cycle;
+
+    // bank 63 still waiting
+    for (int g = 0; g < 8; g++) begin
+      longint waited;
+      for (int b = 0; b < ROUND; b++) begin
+        last_refpb[g][b] = device.t_refpb[g][b];
+        next_refpb[g][b] = mcp_device_model::NEVER;
+      end
+      waited = reset_cycle + device.link_latency[g / 2] - last_refpb[g][ROUND - 1];
+      $display("pc %0d: bank %0d had waited %0d cycles for REFPB when rst_n fell in cycle %0d", g, ROUND - 1, waited,
+               reset_cycle);
+      if (waited < (ROUND - 1) * mcp_device_model::T_REFIPB)
+        fail($sformatf("pc %0d: bank %0d was refreshed %0d cycles before the reset, not a round", g, ROUND - 1, waited));
+    end
+
+    wait_startup(release_cycle);
+    for (int g = 0; g < 8; g++) begin
+      startup[g] = device.prea_cycle[g];
+      refpb_logged[g] = device.refpb_count[g];
+      refpb_banks[g].delete();
+      refpb_cycles[g].delete();
+    end
+    gen_on = 1;
+
+    // every bank once more, then a steady stretch
+    run_end = 0;
+    for (int g = 0; g < 8; g++)
+      if (refresh_tick(startup[g], ROUND + STEADY) + mcp_device_model::T_REFIPB / 2 > run_end)
+        run_end = refresh_tick(startup[g], ROUND + STEADY) + mcp_device_model::T_REFIPB / 2;
+    banks_left = 8 * ROUND;
+    while ((banks_left > 0 || cycle < run_end) && cycle - release_cycle < 2 * ROUND * mcp_device_model::T_REFIPB) begin
+      cycles(1);
+      log_refreshes();
+      for (int g = 0; g < 8; g++)
+        if (refpb_cycles[g].size() > 0 && next_refpb[g][refpb_banks[g][$]] == mcp_device_model::NEVER) begin
+          next_refpb[g][refpb_banks[g][$]] = refpb_cycles[g][$] + device.link_latency[g / 2];
+          banks_left--;
+        end
+    end
+    gen_on = 0;
+    if (banks_left > 0)
+      fail($sformatf("%0d banks not refreshed %0d cycles after the reset", banks_left, cycle - release_cycle));
+
+    // longest wait across the reset
+    worst = 0;
+    worst_pc = 0;
+    worst_bank = 0;
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < ROUND; b++)
+        if (next_refpb[g][b] != mcp_device_model::NEVER && next_refpb[g][b] - last_refpb[g][b] > worst) begin
+          worst = next_refpb[g][b] - last_refpb[g][b];
+          worst_pc = g;
+          worst_bank = b;
+        end
+    $display("longest wait for REFPB across the reset: %0d cycles, pc %0d bank %0d, limit %0d", worst, worst_pc,
+             worst_bank, mcp_device_model::REFRESH_LIMIT);
+    if (worst > mcp_device_model::REFRESH_LIMIT)
+      fail($sformatf("pc %0d bank %0d went %0d cycles without REFPB across the reset", worst_pc, worst_bank, worst));
+
+    // first round in bank order at tREFIpb / 2, then tREFIpb, give or take one REFPB at each end
+    for (int g = 0; g < 8; g++) begin
+      longint round_end;
+      longint steady_end;
+      int     first_round;
+      int     steady;
+      int     expected;
+      int     out_of_order;
+      round_end = refresh_tick(startup[g], ROUND) + mcp_device_model::T_REFIPB / 2;
+      steady_end = refresh_tick(startup[g], ROUND + STEADY) + mcp_device_model::T_REFIPB / 2;
+      first_round = 0;
+      steady = 0;
+      out_of_order = 0;
+      for (int i = 0; i < refpb_cycles[g].size(); i++) begin
+        if (refpb_cycles[g][i] < round_end)
+          first_round++;
+        else if (refpb_cycles[g][i] < steady_end)
+          steady++;
+        if (i < ROUND && refpb_banks[g][i] != i)
+          out_of_order++;
+      end
+      $display("pc %0d: %0d REFPB in the first round, %0d in the %0d cycles after it", g, first_round, steady,
+               steady_end - round_end);
+      expected = refreshes_expected(startup[g], startup[g], round_end);
+      if (first_round < expected - 1 || first_round > expected + 1)
+        fail($sformatf("pc %0d sent %0d REFPB in the %0d cycles of the first round, the refresh timer owes %0d", g,
+                       first_round, round_end - startup[g], expected));
+      expected = refreshes_expected(startup[g], round_end, steady_end);
+      if (steady < expected - 1 || steady > expected + 1)
+        fail($sformatf("pc %0d sent %0d REFPB in the %0d cycles after the first round, the refresh timer owes %0d", g,
+                       steady, steady_end - round_end, expected));
+      if (out_of_order > 0)
+        fail($sformatf("pc %0d: %0d of the first %0d REFPB after the reset out of bank order", g, out_of_order, ROUND));
+    end
+    drain(4000);
+  endtask
+
   task automatic run_ring_reset();
     longint start;
 
@@ -1367,6 +1553,7 @@ module mcp_tb;
       "errors": run_errors();
       "linkdrop": run_linkdrop();
       "core_reset": run_core_reset();
+      "refresh_reset": run_refresh_reset();
       "ring_reset": run_ring_reset();
       "mbist": run_mbist();
       "shift": run_shift();
