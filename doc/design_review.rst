@@ -228,12 +228,13 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
        the ``settings`` run bank 62 of pseudo-channel 0 went 7,719 cycles
        without REFPB, against the device's 7,680.
      - medium
-     - None yet. The round-robin position has to survive a core reset (it
-       belongs with the phase counter, outside ``rst_n``), or start-up has
-       to refresh every bank before traffic. Open.
-     - none passing: the ``settings`` run now orders its traffic ahead of the
-       reset, so it does not reach the deadline; the device model's deadline
-       check is unchanged
+     - The first round after a core reset runs at one REFPB every 30 cycles.
+       With a reset just before bank 63's turn the longest wait was 6,072
+       cycles (at most 6,109 over seeds 1 to 8), against 7,987 with the
+       previous timer. A longer reset or a larger LINK_LATENCY uses up the
+       remaining margin cycle for cycle.
+     - ``refresh_reset`` (fails on the previous timer), ``workload`` (REFPB
+       count at both rates)
    * - B2
      - bench: the workload figure depends on the random stream. Over seeds 1
        to 10 it read 992, 1002, 998, 998, 998, 1003, 986, 991, 1000 and 1002
