@@ -17,13 +17,16 @@ set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
 
 # power grid
+# The top's M3 is a quarter used, so M5 takes half the pitch and its via stacks, which brought the drop
+# along the rails down most. With M6 and M7 at half the pitch too, the R14 layout read 0.72% on VSS and
+# 0.66% on VDD in place of 1.95% and 1.59%.
 set rail_width 0.018
-set m5_width 0.12
-set m5_pitch 5.4
+set m5_width 0.216
+set m5_pitch 2.7
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set bump_pitch 50.0
 set bump_origin 25.0
 set bump_pad 16.0
