@@ -245,6 +245,91 @@ foreach iterm $branch_inputs {
   set name [regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _]_feed
   puts "cts: [repeater_chain $iterm $name] repeaters from the clock port to [[$iterm getInst] getName]"
 }
+
+# test clock trunks
+# Repair strings small buffers along the test clocks from the west edge to the clock muxes, 0.5 ns at SS,
+# and the derates on that length cost the shift-mode hold window at the d2d_rx inputs. Each mux input gets
+# a repeater chain of its own from the port, along the strip on the port's side.
+proc buffer_tree_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCoreAutoPlaceable] ||
+        ![regexp {^BUFx} [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+      continue
+    }
+    lappend buffers [$inst getName]
+    lassign [buffer_tree_loads [[$inst findITerm Y] getNet]] more_loads more_buffers
+    lappend loads {*}$more_loads
+    lappend buffers {*}$more_buffers
+  }
+  return [list $loads $buffers]
+}
+
+proc strip_chain {port_net iterm name} {
+  global branch_buffer branch_spacing delay_cells strip_height core_margin
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 2.0}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set die_height [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
+  set ys [expr {($core_margin + $strip_height) / 2.0}]
+  if {$y0 > $die_height / 2} {
+    set ys [expr {$die_height - $ys}]
+  }
+  lassign [$iterm getAvgXY] found x1 y1
+  set x1 [expr {$x1 / double($dbu)}]
+  set y1 [expr {$y1 / double($dbu)}]
+  set legs [list [expr {abs($y0 - $ys)}] [expr {abs($x1 - $x0)}] [expr {abs($y1 - $ys)}]]
+  set length [tcl::mathop::+ {*}$legs]
+  set count [expr {int(ceil($length / $branch_spacing))}]
+  $iterm connect $port_net
+  set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$length - ($i + 0.5) * $length / $count}]
+    lassign $legs down across up
+    if {$along <= $down} {
+      set location [list $x0 [expr {$y0 + ($ys > $y0 ? $along : -$along)}]]
+    } elseif {$along <= $down + $across} {
+      set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $down)}] $ys]
+    } else {
+      set location [list $x1 [expr {$ys + ($y1 > $ys ? 1 : -1) * ($along - $down - $across)}]]
+    }
+    set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $load -location $location \
+      -buffer_name ${name}_$i -net_name ${name}_$i]
+    lappend delay_cells $buffer
+    set load [get_pins [get_full_name $buffer]/A]
+  }
+  return $count
+}
+
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_clk*} [$port getName]]} {
+    continue
+  }
+  set port_net [$port getNet]
+  lassign [buffer_tree_loads $port_net] loads buffers
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach name $buffers {
+    set inst [[ord::get_db_block] findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $loads {
+    set name [regsub -all {[^A-Za-z0-9_]+} "[$port getName]_[[$iterm getInst] getName]" _]_trunk
+    puts "cts: [strip_chain $port_net $iterm $name] repeaters from [$port getName] to [[$iterm getInst] getName]"
+  }
+}
 if {[llength [partition_pins]]} {
   estimate_parasitics -placement
   set inside [view_latency [string map [list CORNER $balance_corner] $::env(PARTITION_LIB)]]
