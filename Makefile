@@ -14,12 +14,12 @@ $(shell mkdir -p $(BUILD))
 
 .PHONY: test function early flow-slack route-check signoff clean
 
-# what every landing runs: the partition through routing and repair, the top as far as it closes
-test: function route-mcp_channel place-mcp_top layout-check chains early route-check flow-slack
+# what every landing runs: both levels through routing and repair, with their checks
+test: function route-mcp_channel route-mcp_top layout-check chains early route-check flow-slack
 
-# lock, design and bench of the sign-off command at both levels, with the bench goals, coverage and mutants at the top
+# lock, design, bench and coverage of the sign-off command at both levels, with the bench goals and mutants at the top
 FUNCTION_CHECKS_mcp_top := lock,design,bench,goals,coverage,mutants
-FUNCTION_CHECKS_mcp_channel := lock,design,bench
+FUNCTION_CHECKS_mcp_channel := lock,design,bench,coverage
 function:
 	@$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(FUNCTION_CHECKS_$(level)) -j $(THREADS) \
 		--out $(CHECK_DIR)/function-$(level) > $(CHECK_DIR)-function-$(level).log 2>&1 & ) \
@@ -41,13 +41,13 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_place.def)
 
 # slack and router violations of the last stage that CI reaches, against the open items
 SLACK_STAGE_mcp_channel := 5_eco
-SLACK_STAGE_mcp_top := 2_place
+SLACK_STAGE_mcp_top := 5_eco
 flow-slack:
 	@$(foreach level,$(LEVELS),scripts/check_slack.sh $(level) $(BUILD)/$(level)/reports/$(SLACK_STAGE_$(level)).rpt \
 		signoff/pending && ) true
 
 route-check:
-	scripts/check_route.sh mcp_channel $(BUILD)/mcp_channel/reports/5_eco_drc.rpt signoff/pending
+	@$(foreach level,$(LEVELS),scripts/check_route.sh $(level) $(BUILD)/$(level)/reports/5_eco_drc.rpt signoff/pending && ) true
 
 # every level through the whole command, then the project's own checks
 signoff: route
