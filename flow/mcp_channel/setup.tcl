@@ -22,10 +22,11 @@ set south_pins {test_mode scan_en mbist_en scan_in* scan_out*}
 
 # power grid
 # At 2.2 W/mm2 the single core M5 strap over each register file and the rails' distance to the M5 via
-# stacks set the drop (4.19% in R14). M5 at half the pitch read 0.54%, but its via stacks took a tenth of
-# M3 and the router left 1,025 violations, so M5 keeps its pitch and is widened instead.
+# stacks set the drop (4.19% in R14). Denser or wider M5 straps read 0.54% and 0.81%, but the router then
+# left 1,025 and 44 violations beside the memories' pin edges, so M5 stays as it was. M7, which carries
+# no signals here, takes half the pitch, and the register files get a grid of their own.
 set rail_width 0.018
-set m5_width 0.216
+set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
