@@ -97,7 +97,8 @@
    "+test=mbist",
    "+test=shift",
    "+test=settings",
-   "+test=starve"
+   "+test=starve",
+   "+test=age"
   ]
  },
  "spec": "doc/specification.rst",

@@ -98,7 +98,8 @@
    "+test=mbist",
    "+test=shift",
    "+test=settings",
-   "+test=starve"
+   "+test=starve",
+   "+test=age"
   ]
  },
  "spec": "doc/specification.rst",

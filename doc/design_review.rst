@@ -152,7 +152,7 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
      - Age limit: past AGE_LIMIT the oldest request's PRE and ACT take
        priority and younger hits no longer hold its row. Write lines launch
        in arrival order.
-     - ``starve``, ``messages_order``, ``pipeline_age``,
+     - ``starve``, ``age``, ``messages_order``, ``pipeline_age``,
        ``replay_buffer_wait``, ``replay_no_age``
    * - R5
      - After a core reset alone the block runs with the default link latency

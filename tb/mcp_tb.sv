@@ -1526,6 +1526,81 @@ module mcp_tb;
     check_issue_counts();
   endtask
 
+  // on every pseudo-channel, a stream of reads keeps one row of a bank open while a write to another row of it waits.
+  // The refresh of the bank falls due 376 cycles after the write is taken, past AGE_LIMIT, so that the refresh,
+  // tRFCpb and a row cycle come on top of the wait for the age rule. Over the rounds the write is taken at every
+  // eighth cycle of a 128-cycle span of the cycle count.
+  task automatic run_age();
+    localparam int ROUNDS = 16;
+    localparam int DEPTH = 30;
+    localparam int LEAD = 376;
+    int worst;
+
+    worst = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      int             last_count[8];
+      longint         send_cycle[8];
+      bit [5:0]       bank[8];
+      bit [13:0]      row[8];
+      mcp_axi_request waiting[8];
+      mcp_axi_request hits[8][$];
+      int             started;
+      longint         round_end;
+
+      // refresh order from the next REFPB of each pseudo-channel
+      last_count = device.refpb_count;
+      started = 0;
+      while (started < 8) begin
+        cycles(1);
+        for (int g = 0; g < 8; g++)
+          if (device.refpb_count[g] == last_count[g] + 1) begin
+            int target;
+            target = (8 * (round + 2 * g)) % 128;
+            for (int step = 12; step < 44; step++) begin
+              longint due;
+              due = device.refpb_cycle[g] + step * mcp_device_model::T_REFIPB;
+              if ((due - LEAD - target) % 128 < 4) begin
+                bank[g] = 6'(device.refpb_bank[g] + step);
+                send_cycle[g] = due - LEAD;
+                break;
+              end
+            end
+            row[g] = 14'($urandom);
+            waiting[g] = null;
+            last_count[g]++;
+            started++;
+          end
+      end
+
+      round_end = 0;
+      for (int g = 0; g < 8; g++)
+        if (send_cycle[g] + 900 > round_end)
+          round_end = send_cycle[g] + 900;
+      while (cycle < round_end) begin
+        for (int g = 0; g < 8; g++) begin
+          while (hits[g].size() > 0 && hits[g][0].done_cycle >= 0)
+            void'(hits[g].pop_front());
+          if (cycle >= send_cycle[g] - 200 && (waiting[g] == null || waiting[g].done_cycle < 0) &&
+              hits[g].size() < DEPTH && driver.ar_queue.size() < 8)
+            hits[g].push_back(driver.read(8'(8 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank[g],
+                                                                                                    row[g], 5'($urandom)))));
+          if (cycle == send_cycle[g])
+            waiting[g] = driver.write(8'(16 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank[g],
+                                                                                                  14'(row[g] + 1), 5'd0)),
+                                      mcp_axi_driver::random_line());
+        end
+        cycles(1);
+      end
+      drain(2000);
+      for (int g = 0; g < 8; g++) begin
+        check_age(waiting[g]);
+        if (device.column_cycle[waiting[g].line()] - waiting[g].accept_cycle > worst)
+          worst = int'(device.column_cycle[waiting[g].line()] - waiting[g].accept_cycle);
+      end
+    end
+    $display("longest wait of a write for its column command: %0d cycles", worst);
+  endtask
+
   // the oldest request issues its column command within 600 cycles of entering the window. The window is
   // entered at most 5 cycles after the handshake, and the command reaches d2d_tx_flit 3 cycles after its issue.
   function void check_age(mcp_axi_request request);
@@ -1594,6 +1669,7 @@ module mcp_tb;
       "shift": run_shift();
       "settings": run_settings();
       "starve": run_starve();
+      "age": run_age();
       "xcheck": run_xcheck();
       default: fail($sformatf("unknown run %s", test));
     endcase
