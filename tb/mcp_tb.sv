@@ -53,6 +53,20 @@ module mcp_tb;
 
   mcp_top dut (.*);
 
+  // stuck cells for MBIST
+  // while its type is selected, each macro has one cell put back to its stuck value on every falling clock edge,
+  // which lands between a write to it and the next read
+  localparam int STUCK_REGFILE = 0;
+  localparam int STUCK_256X128 = 1;
+  localparam int STUCK_64X256 = 2;
+  localparam int STUCK_256X64 = 3;
+  bit [3:0] stuck_types = '0;
+
+  bind fakeregfile_64x64 mcp_stuck_regfile u_stuck (.clk(rclk));
+  bind fakeram_256x128 mcp_stuck_256x128 u_stuck (.clk(clk));
+  bind fakeram7_64x256 mcp_stuck_64x256 u_stuck (.clk(clk));
+  bind fakeram_256x64 mcp_stuck_256x64 u_stuck (.clk(clk));
+
   mcp_ref_model       model;
   mcp_device_model    device;
   mcp_scoreboard      scoreboard;
@@ -1342,23 +1356,12 @@ module mcp_tb;
     drain(4000);
   endtask
 
-  task automatic run_mbist();
+  // one MBIST run on every station, which must end with the given MBIST_STATUS
+  task automatic mbist_round(string what, bit [15:0] expected[5]);
     bit [15:0] status[5];
     bit        done;
     int        polls;
 
-    // the memory link stays down while the macros are under test, since nothing refreshes the device
-    @(negedge clk);
-    d2d_link_up = 0;
-    cycles(50);
-
-    ring_expect(3'd0, 8'h00, 16'h4d00);
-    for (int s = 1; s < 5; s++)
-      ring_expect(3'(s), 8'h00, 16'(16'h4d10 + s - 1));
-    for (int s = 0; s < 5; s++)
-      ring_expect(3'(s), 8'h04, 16'h0000);
-    mbist_en = 1;
-    ring_cycles(4);
     for (int s = 0; s < 5; s++)
       ring_write(3'(s), 8'h03, 16'h0001);
 
@@ -1376,11 +1379,43 @@ module mcp_tb;
       polls++;
     end
     for (int s = 0; s < 5; s++) begin
-      $display("station %0d MBIST_STATUS %h", s, status[s]);
-      if (status[s] != 16'h0003)
-        fail($sformatf("station %0d MBIST_STATUS %h, expected done and pass with no failing macro", s, status[s]));
+      $display("%s: station %0d MBIST_STATUS %h", what, s, status[s]);
+      if (status[s] != expected[s])
+        fail($sformatf("%s: station %0d MBIST_STATUS %h, expected %h", what, s, status[s], expected[s]));
     end
-    ring_write(3'd0, 8'h03, 16'h0000);
+    for (int s = 0; s < 5; s++)
+      ring_write(3'(s), 8'h03, 16'h0000);
+  endtask
+
+  task automatic run_mbist();
+    // the memory link stays down while the macros are under test, since nothing refreshes the device
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+
+    ring_expect(3'd0, 8'h00, 16'h4d00);
+    for (int s = 1; s < 5; s++)
+      ring_expect(3'(s), 8'h00, 16'(16'h4d10 + s - 1));
+    for (int s = 0; s < 5; s++)
+      ring_expect(3'(s), 8'h04, 16'h0000);
+    mbist_en = 1;
+    ring_cycles(4);
+    mbist_round("no fault", '{16'h0003, 16'h0003, 16'h0003, 16'h0003, 16'h0003});
+
+    // done without pass, and a fail flag for each macro with a stuck cell: the shadow regfiles (partition
+    // macros 0, 1, 4, 5) and the request-header queue (top macro 0), then the read slots and write stores
+    // (partition macros 2, 3, 6, 7) and the write-ingress buffer (top macros 1 to 4)
+    stuck_types = '0;
+    stuck_types[STUCK_REGFILE] = 1;
+    stuck_types[STUCK_256X64] = 1;
+    mbist_round("stuck cells in the regfiles and the header queue", '{16'h0101, 16'h3301, 16'h3301, 16'h3301,
+                                                                      16'h3301});
+    stuck_types = '0;
+    stuck_types[STUCK_256X128] = 1;
+    stuck_types[STUCK_64X256] = 1;
+    mbist_round("stuck cells in the read slots, write stores and ingress buffer", '{16'h1e01, 16'hcc01, 16'hcc01,
+                                                                                    16'hcc01, 16'hcc01});
+    stuck_types = '0;
     mbist_en = 0;
   endtask
 
@@ -1491,6 +1526,81 @@ module mcp_tb;
     check_issue_counts();
   endtask
 
+  // on every pseudo-channel, a stream of reads keeps one row of a bank open while a write to another row of it waits.
+  // The refresh of the bank falls due 376 cycles after the write is taken, past AGE_LIMIT, so that the refresh,
+  // tRFCpb and a row cycle come on top of the wait for the age rule. Over the rounds the write is taken at every
+  // eighth cycle of a 128-cycle span of the cycle count.
+  task automatic run_age();
+    localparam int ROUNDS = 16;
+    localparam int DEPTH = 30;
+    localparam int LEAD = 376;
+    int worst;
+
+    worst = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      int             last_count[8];
+      longint         send_cycle[8];
+      bit [5:0]       bank[8];
+      bit [13:0]      row[8];
+      mcp_axi_request waiting[8];
+      mcp_axi_request hits[8][$];
+      int             started;
+      longint         round_end;
+
+      // refresh order from the next REFPB of each pseudo-channel
+      last_count = device.refpb_count;
+      started = 0;
+      while (started < 8) begin
+        cycles(1);
+        for (int g = 0; g < 8; g++)
+          if (device.refpb_count[g] == last_count[g] + 1) begin
+            int target;
+            target = (8 * (round + 2 * g)) % 128;
+            for (int step = 12; step < 44; step++) begin
+              longint due;
+              due = device.refpb_cycle[g] + step * mcp_device_model::T_REFIPB;
+              if ((due - LEAD - target) % 128 < 4) begin
+                bank[g] = 6'(device.refpb_bank[g] + step);
+                send_cycle[g] = due - LEAD;
+                break;
+              end
+            end
+            row[g] = 14'($urandom);
+            waiting[g] = null;
+            last_count[g]++;
+            started++;
+          end
+      end
+
+      round_end = 0;
+      for (int g = 0; g < 8; g++)
+        if (send_cycle[g] + 900 > round_end)
+          round_end = send_cycle[g] + 900;
+      while (cycle < round_end) begin
+        for (int g = 0; g < 8; g++) begin
+          while (hits[g].size() > 0 && hits[g][0].done_cycle >= 0)
+            void'(hits[g].pop_front());
+          if (cycle >= send_cycle[g] - 200 && (waiting[g] == null || waiting[g].done_cycle < 0) &&
+              hits[g].size() < DEPTH && driver.ar_queue.size() < 8)
+            hits[g].push_back(driver.read(8'(8 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank[g],
+                                                                                                    row[g], 5'($urandom)))));
+          if (cycle == send_cycle[g])
+            waiting[g] = driver.write(8'(16 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank[g],
+                                                                                                  14'(row[g] + 1), 5'd0)),
+                                      mcp_axi_driver::random_line());
+        end
+        cycles(1);
+      end
+      drain(2000);
+      for (int g = 0; g < 8; g++) begin
+        check_age(waiting[g]);
+        if (device.column_cycle[waiting[g].line()] - waiting[g].accept_cycle > worst)
+          worst = int'(device.column_cycle[waiting[g].line()] - waiting[g].accept_cycle);
+      end
+    end
+    $display("longest wait of a write for its column command: %0d cycles", worst);
+  endtask
+
   // the oldest request issues its column command within 600 cycles of entering the window. The window is
   // entered at most 5 cycles after the handshake, and the command reaches d2d_tx_flit 3 cycles after its issue.
   function void check_age(mcp_axi_request request);
@@ -1522,7 +1632,7 @@ module mcp_tb;
     int limit_us;
     limit_us = 50;
     if ($test$plusargs("test=mbist"))
-      limit_us = 80;
+      limit_us = 150;
     #(limit_us * 1us);
     $display("BENCH ERROR watchdog: run still going after %0d us", limit_us);
     $display("BENCH FAIL");
@@ -1559,6 +1669,7 @@ module mcp_tb;
       "shift": run_shift();
       "settings": run_settings();
       "starve": run_starve();
+      "age": run_age();
       "xcheck": run_xcheck();
       default: fail($sformatf("unknown run %s", test));
     endcase
