@@ -321,7 +321,8 @@ be reordered, and the pick prefers, in this order:
 
 #. the bank of a due refresh,
 #. the oldest request, once it has been in the window for AGE_LIMIT cycles
-   (it is then aged),
+   (it is then aged; age counts in steps of 128 cycles, so a request is aged
+   129 to 256 cycles after it enters),
 #. row hits, oldest first, taking a RD only when its inbound slot fits and a
    WR only when its line has left,
 #. ACT and PRE of other requests, oldest first,

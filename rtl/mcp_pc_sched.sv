@@ -58,7 +58,7 @@ module mcp_pc_sched
   // 128 cycles, so a request turns aged 257 to 384 cycles after its insert.
   localparam int AGE_LIMIT = 256;
   localparam int AGE_STEP = 128;
-  localparam int AGE_TICKS = AGE_LIMIT / AGE_STEP + 1;
+  localparam int AGE_TICKS = AGE_LIMIT / AGE_STEP;
 
   logic hop;
 
