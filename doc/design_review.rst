@@ -238,9 +238,30 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
    * - B2
      - bench: the workload figure depends on the random stream. Over seeds 1
        to 10 it read 992, 1002, 998, 998, 998, 1003, 986, 991, 1000 and 1002
-       lines per kcycle, so three seeds fall below 995.
+       lines per kcycle, so three seeds fall below 995. Over 40 seeds it
+       reached down to 965 (seed 40). In the dips up to 46 of the 48 window
+       entries are in use, the oldest request waits 400 to 500 cycles, and
+       IDs come round again before their earlier requests finish.
      - medium
-     - None yet. The default stream reads 998 in the sign-off command's run.
-       The headroom of the scheduling is too small for the random spread.
-       Open.
+     - None yet. The default stream reads 1003 in the bench's own run. The
+       headroom of the scheduling is too small for the random spread. Open.
      - ``workload`` (fails with +seed=1, 7 and 8)
+   * - B3
+     - bench: a window entry was aged 257 to 384 cycles after it entered,
+       one 128-cycle step past AGE_LIMIT. A refresh of its bank that fell due
+       in that gap went first, and the oldest request waited up to 650
+       cycles against the interface's 600.
+     - high
+     - The age counter takes AGE_LIMIT / 128 steps, so an entry is aged 129
+       to 256 cycles after it enters. The age run's longest wait is then
+       403 cycles.
+     - ``age`` (fails on the previous counter)
+   * - B4
+     - bench: the window retires one finished entry a cycle and at most one
+       entry finishes a cycle, so the oldest live request was never seen
+       beyond entry 1 in any run. The age and oldest logic of entries 2 to 47
+       never acts, and mutants planted there survive.
+     - low
+     - None. The logic is kept, since the window's order does not promise
+       the position of the oldest entry. Open.
+     - none
