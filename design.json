@@ -92,13 +92,11 @@
    "+test=errors",
    "+test=linkdrop",
    "+test=core_reset",
-   "+test=refresh_reset",
    "+test=ring_reset",
    "+test=mbist",
    "+test=shift",
    "+test=settings",
-   "+test=starve",
-   "+test=age"
+   "+test=starve"
   ]
  },
  "spec": "doc/specification.rst",

@@ -152,7 +152,7 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
      - Age limit: past AGE_LIMIT the oldest request's PRE and ACT take
        priority and younger hits no longer hold its row. Write lines launch
        in arrival order.
-     - ``starve``, ``age``, ``messages_order``, ``pipeline_age``,
+     - ``starve``, ``messages_order``, ``pipeline_age``,
        ``replay_buffer_wait``, ``replay_no_age``
    * - R5
      - After a core reset alone the block runs with the default link latency
@@ -229,12 +229,13 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
        without REFPB, against the device's 7,680.
      - medium
      - The first round after a core reset runs at one REFPB every 30 cycles.
-       With a reset just before bank 63's turn the longest wait was 6,072
-       cycles (at most 6,109 over seeds 1 to 8), against 7,987 with the
+       With a reset just before bank 63's turn the longest wait was 6,077
+       cycles (6,063 to 6,074 over seeds 1 to 8), against 7,991 with the
        previous timer. A longer reset or a larger LINK_LATENCY uses up the
        remaining margin cycle for cycle.
-     - ``refresh_reset`` (fails on the previous timer), ``workload`` (REFPB
-       count at both rates)
+     - ``core_reset``, whose last reset comes just before bank 63's turn
+       (fails on the previous timer), ``workload`` (REFPB count at both
+       rates)
    * - B2
      - bench: the workload figure depends on the random stream. Over seeds 1
        to 10 it read 992, 1002, 998, 998, 998, 1003, 986, 991, 1000 and 1002
@@ -253,9 +254,9 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
        cycles against the interface's 600.
      - high
      - The age counter takes AGE_LIMIT / 128 steps, so an entry is aged 129
-       to 256 cycles after it enters. The age run's longest wait is then
-       403 cycles.
-     - ``age`` (fails on the previous counter)
+       to 256 cycles after it enters. The longest wait in the age rounds of
+       the ``starve`` run is then 334 cycles.
+     - ``starve`` (fails on the previous counter)
    * - B4
      - bench: the window retires one finished entry a cycle and at most one
        entry finishes a cycle, so the oldest live request was never seen
@@ -265,3 +266,13 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
      - None. The logic is kept, since the window's order does not promise
        the position of the oldest entry. Open.
      - none
+   * - B5
+     - bench: the age rounds of the ``starve`` run start where the row-hit
+       stream ends, which depends on the random stream. With +seed=1, 2, 3,
+       4 and 6 a write of pseudo-channel 5 waited 610 cycles for its WR,
+       against the interface's 600 and the 8 cycles of window entry and
+       issue. With +seed=2 the older write of the row-hit stream waited 641
+       cycles, as it does in the row-hit stream alone.
+     - high
+     - None yet. Open.
+     - ``starve`` (fails with +seed=1 to 4 and 6)

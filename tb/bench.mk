@@ -3,7 +3,7 @@ BUILD ?= build
 VERILATOR ?= verilator
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_PERIOD_NS ?= 0.851
-BENCH_RUNS ?= workload latency order backpressure errors linkdrop core_reset refresh_reset ring_reset mbist shift settings starve age
+BENCH_RUNS ?= workload latency order backpressure errors linkdrop core_reset ring_reset mbist shift settings starve
 
 BENCH_RTL := rtl/mcp_pkg.sv $(filter-out rtl/mcp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.v)) \
 	$(sort $(wildcard tb/models/*.sv))

@@ -1633,6 +1633,8 @@ module mcp_tb;
     limit_us = 50;
     if ($test$plusargs("test=mbist"))
       limit_us = 150;
+    if ($test$plusargs("test=starve"))
+      limit_us = 100;
     #(limit_us * 1us);
     $display("BENCH ERROR watchdog: run still going after %0d us", limit_us);
     $display("BENCH FAIL");
@@ -1662,14 +1664,22 @@ module mcp_tb;
       "backpressure": run_backpressure();
       "errors": run_errors();
       "linkdrop": run_linkdrop();
-      "core_reset": run_core_reset();
-      "refresh_reset": run_refresh_reset();
+      "core_reset": begin
+        run_core_reset();
+
+        // the refresh run counts REFPB from bank 0 of the first round, which only a core reset restarts
+        core_reset(16);
+        wait_startup(cycle);
+        run_refresh_reset();
+      end
       "ring_reset": run_ring_reset();
       "mbist": run_mbist();
       "shift": run_shift();
       "settings": run_settings();
-      "starve": run_starve();
-      "age": run_age();
+      "starve": begin
+        run_starve();
+        run_age();
+      end
       "xcheck": run_xcheck();
       default: fail($sformatf("unknown run %s", test));
     endcase
