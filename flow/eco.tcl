@@ -11,6 +11,7 @@ time_modes [file join $build_dir 4_route.spef] {slow fast}
 remove_fillers
 global_route -start_incremental
 repair_design
+run_hook before_setup_repair
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin {*}[tool_options repair_hold]
 detailed_placement
