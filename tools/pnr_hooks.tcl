@@ -24,3 +24,9 @@ proc hook_options {command} {
   }
   return {}
 }
+
+# on routed wires the repair weighs area against period and stops far from the target, which left a
+# memory output's detour (-78 ps) unbuffered; cell area counts for little there
+proc hook_before_setup_repair {} {
+  set_opt_config -area_per_period 20 -effort high
+}
