@@ -24,7 +24,8 @@ set south_pins {test_mode scan_en mbist_en scan_in* scan_out*}
 # At 2.2 W/mm2 the single core M5 strap over each register file and the rails' distance to the M5 via
 # stacks set the drop (4.19% in R14). Denser or wider M5 straps read 0.54% and 0.81%, but the router then
 # left 1,025 and 44 violations beside the memories' pin edges, so M5 stays as it was. M7, which carries
-# no signals here, takes half the pitch, and the register files get a grid of their own.
+# no signals here, takes half the pitch, and the register files get M5 straps of their own: with M6 straps
+# over them too (0.93%) a memory output beside them was led round the files and missed setup by 77 ps.
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
@@ -33,8 +34,7 @@ set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 5.4
 set register_file_m5_width 0.12
-set register_file_m5_pitch 1.08
-set register_file_m6_pitch 2.16
+set register_file_m5_pitch 2.16
 
 # placement
 set place_density 0.70
