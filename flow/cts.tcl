@@ -258,7 +258,7 @@ proc buffer_tree_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCoreAutoPlaceable] ||
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCoreAutoPlaceable] || [$inst isDoNotTouch] ||
         ![regexp {^BUFx} [[$inst getMaster] getName]]} {
       lappend loads $iterm
       continue
@@ -271,10 +271,10 @@ proc buffer_tree_loads {net} {
   return [list $loads $buffers]
 }
 
-proc strip_chain {port_net iterm name} {
+proc strip_chain {port source_net iterm name} {
   global branch_buffer branch_spacing delay_cells strip_height core_margin
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set box [[lindex [$port getBPins] 0] getBBox]
   set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 2.0}]
   set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set die_height [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
@@ -288,7 +288,7 @@ proc strip_chain {port_net iterm name} {
   set legs [list [expr {abs($y0 - $ys)}] [expr {abs($x1 - $x0)}] [expr {abs($y1 - $ys)}]]
   set length [tcl::mathop::+ {*}$legs]
   set count [expr {int(ceil($length / $branch_spacing))}]
-  $iterm connect $port_net
+  $iterm connect $source_net
   set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   for {set i 0} {$i < $count} {incr i} {
     set along [expr {$length - ($i + 0.5) * $length / $count}]
@@ -313,6 +313,10 @@ foreach port [[ord::get_db_block] getBTerms] {
     continue
   }
   set port_net [$port getNet]
+  set first [lindex [$port_net getITerms] 0]
+  if {[llength [$port_net getITerms]] == 1 && [[$first getInst] isDoNotTouch]} {
+    set port_net [[[$first getInst] findITerm Y] getNet]
+  }
   lassign [buffer_tree_loads $port_net] loads buffers
   foreach iterm $loads {
     $iterm disconnect
@@ -327,7 +331,7 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
   foreach iterm $loads {
     set name [regsub -all {[^A-Za-z0-9_]+} "[$port getName]_[[$iterm getInst] getName]" _]_trunk
-    puts "cts: [strip_chain $port_net $iterm $name] repeaters from [$port getName] to [[$iterm getInst] getName]"
+    puts "cts: [strip_chain $port $port_net $iterm $name] repeaters from [$port getName] to [[$iterm getInst] getName]"
   }
 }
 if {[llength [partition_pins]]} {
