@@ -41,7 +41,6 @@ add_pdn_stripe -grid register_files -layer M5 -width $register_file_m5_width -sp
   -pitch $register_file_m5_pitch -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
-add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
