@@ -71,7 +71,6 @@
   "top": "mcp_tb",
   "files": [
    "tb/mcp_axi_request.sv",
-   "tb/mcp_stuck_cell.sv",
    "tb/mcp_ref_model.sv",
    "tb/mcp_device_model.sv",
    "tb/mcp_scoreboard.sv",

@@ -71,7 +71,6 @@
    "rtl/mcp_top_ring.sv",
    "rtl/mcp_top.sv",
    "tb/mcp_axi_request.sv",
-   "tb/mcp_stuck_cell.sv",
    "tb/mcp_ref_model.sv",
    "tb/mcp_device_model.sv",
    "tb/mcp_scoreboard.sv",

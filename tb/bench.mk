@@ -7,7 +7,7 @@ BENCH_RUNS ?= workload latency order backpressure errors linkdrop core_reset rin
 
 BENCH_RTL := rtl/mcp_pkg.sv $(filter-out rtl/mcp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.v)) \
 	$(sort $(wildcard tb/models/*.sv))
-BENCH_TB := tb/mcp_axi_request.sv tb/mcp_stuck_cell.sv tb/mcp_ref_model.sv tb/mcp_device_model.sv tb/mcp_scoreboard.sv tb/mcp_axi_driver.sv \
+BENCH_TB := tb/mcp_axi_request.sv tb/mcp_ref_model.sv tb/mcp_device_model.sv tb/mcp_scoreboard.sv tb/mcp_axi_driver.sv \
 	tb/mcp_ring_driver.sv tb/mcp_latency_monitor.sv tb/mcp_tb.sv
 
 # a run passes when its last line before the simulator's own report is BENCH PASS

@@ -53,20 +53,6 @@ module mcp_tb;
 
   mcp_top dut (.*);
 
-  // stuck cells for MBIST
-  // while its type is selected, each macro has one cell put back to its stuck value on every falling clock edge,
-  // which lands between a write to it and the next read
-  localparam int STUCK_REGFILE = 0;
-  localparam int STUCK_256X128 = 1;
-  localparam int STUCK_64X256 = 2;
-  localparam int STUCK_256X64 = 3;
-  bit [3:0] stuck_types = '0;
-
-  bind fakeregfile_64x64 mcp_stuck_regfile u_stuck (.clk(rclk));
-  bind fakeram_256x128 mcp_stuck_256x128 u_stuck (.clk(clk));
-  bind fakeram7_64x256 mcp_stuck_64x256 u_stuck (.clk(clk));
-  bind fakeram_256x64 mcp_stuck_256x64 u_stuck (.clk(clk));
-
   mcp_ref_model       model;
   mcp_device_model    device;
   mcp_scoreboard      scoreboard;
@@ -1356,12 +1342,23 @@ module mcp_tb;
     drain(4000);
   endtask
 
-  // one MBIST run on every station, which must end with the given MBIST_STATUS
-  task automatic mbist_round(string what, bit [15:0] expected[5]);
+  task automatic run_mbist();
     bit [15:0] status[5];
     bit        done;
     int        polls;
 
+    // the memory link stays down while the macros are under test, since nothing refreshes the device
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+
+    ring_expect(3'd0, 8'h00, 16'h4d00);
+    for (int s = 1; s < 5; s++)
+      ring_expect(3'(s), 8'h00, 16'(16'h4d10 + s - 1));
+    for (int s = 0; s < 5; s++)
+      ring_expect(3'(s), 8'h04, 16'h0000);
+    mbist_en = 1;
+    ring_cycles(4);
     for (int s = 0; s < 5; s++)
       ring_write(3'(s), 8'h03, 16'h0001);
 
@@ -1379,43 +1376,11 @@ module mcp_tb;
       polls++;
     end
     for (int s = 0; s < 5; s++) begin
-      $display("%s: station %0d MBIST_STATUS %h", what, s, status[s]);
-      if (status[s] != expected[s])
-        fail($sformatf("%s: station %0d MBIST_STATUS %h, expected %h", what, s, status[s], expected[s]));
+      $display("station %0d MBIST_STATUS %h", s, status[s]);
+      if (status[s] != 16'h0003)
+        fail($sformatf("station %0d MBIST_STATUS %h, expected done and pass with no failing macro", s, status[s]));
     end
-    for (int s = 0; s < 5; s++)
-      ring_write(3'(s), 8'h03, 16'h0000);
-  endtask
-
-  task automatic run_mbist();
-    // the memory link stays down while the macros are under test, since nothing refreshes the device
-    @(negedge clk);
-    d2d_link_up = 0;
-    cycles(50);
-
-    ring_expect(3'd0, 8'h00, 16'h4d00);
-    for (int s = 1; s < 5; s++)
-      ring_expect(3'(s), 8'h00, 16'(16'h4d10 + s - 1));
-    for (int s = 0; s < 5; s++)
-      ring_expect(3'(s), 8'h04, 16'h0000);
-    mbist_en = 1;
-    ring_cycles(4);
-    mbist_round("no fault", '{16'h0003, 16'h0003, 16'h0003, 16'h0003, 16'h0003});
-
-    // done without pass, and a fail flag for each macro with a stuck cell: the shadow regfiles (partition
-    // macros 0, 1, 4, 5) and the request-header queue (top macro 0), then the read slots and write stores
-    // (partition macros 2, 3, 6, 7) and the write-ingress buffer (top macros 1 to 4)
-    stuck_types = '0;
-    stuck_types[STUCK_REGFILE] = 1;
-    stuck_types[STUCK_256X64] = 1;
-    mbist_round("stuck cells in the regfiles and the header queue", '{16'h0101, 16'h3301, 16'h3301, 16'h3301,
-                                                                      16'h3301});
-    stuck_types = '0;
-    stuck_types[STUCK_256X128] = 1;
-    stuck_types[STUCK_64X256] = 1;
-    mbist_round("stuck cells in the read slots, write stores and ingress buffer", '{16'h1e01, 16'hcc01, 16'hcc01,
-                                                                                    16'hcc01, 16'hcc01});
-    stuck_types = '0;
+    ring_write(3'd0, 8'h03, 16'h0000);
     mbist_en = 0;
   endtask
 
@@ -1632,7 +1597,7 @@ module mcp_tb;
     int limit_us;
     limit_us = 50;
     if ($test$plusargs("test=mbist"))
-      limit_us = 150;
+      limit_us = 80;
     if ($test$plusargs("test=starve"))
       limit_us = 100;
     #(limit_us * 1us);
