@@ -18,13 +18,14 @@ set vertical_pin_layers {M5 M7}
 
 # power grid
 # The top's M3 is a quarter used, so M5 takes half the pitch and its via stacks, which brought the drop
-# along the rails down most. With M6 and M7 at half the pitch too, the R14 layout read 0.72% on VSS and
-# 0.66% on VDD in place of 1.95% and 1.59%.
+# along the rails down most, and M7 takes half the pitch too: the R14 layout read 0.96% on VSS and 0.82%
+# on VDD in place of 1.95% and 1.59%. M6 at half the pitch as well (0.72%) left 60 router violations,
+# 43 of them at the M6 chain pins of u_chan0's west edge.
 set rail_width 0.018
 set m5_width 0.216
 set m5_pitch 2.7
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 5.4
 set bump_pitch 50.0
