@@ -268,21 +268,11 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
      - none
    * - B5
      - bench: the age rounds of the ``starve`` run start where the row-hit
-       stream ends, which depends on the random stream. With +seed=1 to 4, 6,
-       7, 8 and 10 a write of pseudo-channel 5 waited 610 cycles for its WR,
+       stream ends, which depends on the random stream. With +seed=1, 2, 3,
+       4 and 6 a write of pseudo-channel 5 waited 610 cycles for its WR,
        against the interface's 600 and the 8 cycles of window entry and
        issue. With +seed=2 the older write of the row-hit stream waited 641
        cycles, as it does in the row-hit stream alone.
      - high
-     - While the aged request is not a row hit, younger requests also take
-       no ACT on its bank. Before, a younger read activated its own row
-       while the aged write waited out tRP after its PRE, twice in the
-       failing round, so the write's ACT came 89 cycles late and a refresh
-       of the bank fell due between that ACT and the WR. The longest wait of
-       the age rounds is now 304 cycles over seeds 1 to 10. The older write
-       of the row-hit stream waits up to 124 cycles in the top for a
-       write-store line before it enters the window, and is not the oldest
-       request for most of its time there, so the interface's bound does not
-       cover it. The bench's check counts from the handshake. Open.
-     - ``starve`` (age rounds pass with +seed=1 to 10, the row-hit check
-       fails with +seed=2 and 7)
+     - None yet. Open.
+     - ``starve`` (fails with +seed=1 to 4 and 6)
