@@ -268,11 +268,22 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
      - none
    * - B5
      - bench: the age rounds of the ``starve`` run start where the row-hit
-       stream ends, which depends on the random stream. With +seed=1, 2, 3,
-       4 and 6 a write of pseudo-channel 5 waited 610 cycles for its WR,
+       stream ends, which depends on the random stream. With +seed=1 to 4, 6,
+       7, 8 and 10 a write of pseudo-channel 5 waited 610 cycles for its WR,
        against the interface's 600 and the 8 cycles of window entry and
-       issue. With +seed=2 the older write of the row-hit stream waited 641
-       cycles, as it does in the row-hit stream alone.
+       issue. The sign-off command's coverage run of ``starve`` failed the
+       same way. The age rule holds back only younger column commands to the
+       aged request's bank: after the aged request's PRE, a younger read whose
+       sleep ended on the tRP cycle activated its own row first, twice, and a
+       refresh that fell due then took the bank for tRFCpb. With +seed=2 and
+       7 the row-hit check also fails (641 and 713 cycles), where the write
+       waits 124 and 118 cycles for a write-store line before it enters the
+       window, so the bench's count from the handshake overstates the wait.
      - high
-     - None yet. Open.
-     - ``starve`` (fails with +seed=1 to 4 and 6)
+     - Holding younger ACTs too, with the same fixed sleep as a held column
+       command, brought the longest age-round wait to 304 cycles over seeds
+       1 to 10 in the bench, with all twelve runs passing at the default
+       seed. With that RTL the partition's ECO stage left 52 router
+       violations beside the write store, so it is not in the layout yet.
+       Open.
+     - ``starve`` (fails with +seed=1 to 4, 6, 7, 8 and 10)

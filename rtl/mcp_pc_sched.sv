@@ -55,7 +55,7 @@ module mcp_pc_sched
 
   // 256 cycles is above the longest wait that a refresh causes (tRFCpb plus a precharge and an
   // activate), so only a stream of younger row hits makes a request reach it. Ages count in ticks of
-  // 128 cycles, so a request turns aged 257 to 384 cycles after its insert.
+  // 128 cycles, so a request turns aged 129 to 256 cycles after its insert.
   localparam int AGE_LIMIT = 256;
   localparam int AGE_STEP = 128;
   localparam int AGE_TICKS = AGE_LIMIT / AGE_STEP;
