@@ -1,0 +1,76 @@
+R16: partition grid, refresh and age fixes, and both levels signed again
+========================================================================
+
+The RTL of commit 7852d7f, the partition's flow of commit 323f4b4 and the
+top's flow of the same commit, all at 8 threads, and the whole sign-off run
+of each level on commit 323f4b4.
+
+RTL and bench
+-------------
+
+Two bench findings changed the RTL. A core reset returned the refresh
+round robin to bank 0 (review B1), so a bank whose turn was near waited
+almost two rounds: 7,991 cycles against the device's 7,680 in the new
+``core_reset`` check, which resets just before bank 63's turn. The first
+round after a core reset now runs at one REFPB every 30 cycles, and the
+longest wait is 6,077 cycles. The age counter aged a window entry 257 to 384
+cycles after it entered, one 128-cycle step past AGE_LIMIT, and a refresh
+of its bank that fell due in that gap made the oldest request wait up to
+650 cycles against the interface's 600 (review B3). It now ages within 129
+to 256 cycles. The assertions of five modules start once a clock edge has
+seen reset, since from a random start state ``window_contiguous`` fired in
+the top's gate-level runs before reset had acted.
+
+The bench gained a stuck-cell check in the ``mbist`` run (every macro type,
+each fail bit seen set and clear), which a copy of the RTL with the memory
+test's read enable held low fails. The refresh and age checks run inside
+``core_reset`` and ``starve``, since the sign-off command allows twelve
+runs. With random seeds 1 to 4 and 6 the ``starve`` run still fails by 2 to
+33 cycles against its 608-cycle bound (review B5); the default seed passes.
+
+Partition grid
+--------------
+
+R14 read 4.19% on VDD and 3.18% on VSS against 0.6%. The worst points were
+the shadow register files, each drawing about 6.5 mW through its M4 straps
+from the one core M5 strap over it, and the cells dropped about 10 mV,
+mostly along the rails to the M5 via stacks. A static analysis of the R14
+layout with the sign-off command's resistances and power, in OpenROAD,
+gave the same 4.19% for the grid as built, and then for each grid:
+
+=================================================  ======  ======  =============================
+grid (pitch, width in um)                          VDD     VSS     routed
+=================================================  ======  ======  =============================
+R14: M5 5.4/0.12, M6 10.8, M7 10.8                 4.19%   3.18%   clean
+M5 2.7/0.216, M7 5.4, register file M5 and M6      0.54%   0.41%   1,025 violations
+M5 5.4/0.216, M7 5.4, register file M5 and M6      0.81%   0.73%   44 violations
+M5 5.4/0.12, M7 5.4, register file M5 and M6       0.93%   1.00%   clean, -77.8 ps after ECO
+M5 5.4/0.12, M7 5.4, register file M5 at 2.16      1.29%   1.72%   clean, +14.8 ps after ECO
+=================================================  ======  ======  =============================
+
+The denser M5 took 12% of M3's global route capacity in via stacks, and
+the wider one left its violations beside the write store's pin edge. With
+M6 straps over the register files, the router led a write-store output
+round them (49 fF of wire where global route had kept 10 ps in hand), and
+no repair step took the -77.8 ps up. A first version of the last grid also
+joined M6 to M7 in the register files' own grid, which doubled the core
+grid's vias at its edge (112 cut spacing violations on V6). The partition's
+drop stays open; M7, which carries no partition signals, now has half the
+pitch, and the top's straps join it at every crossing.
+
+Partition flow, SS setup and FF hold:
+
+==============  ===========  ==========  ================
+stage           setup        hold        router
+==============  ===========  ==========  ================
+placement       +40.6 ps     -           -
+clock tree      +1.9 ps      +10.0 ps    -
+detailed route  -10.7 ps     +1.3 ps     0
+ECO             +14.8 ps     +10.6 ps    0
+==============  ===========  ==========  ================
+
+The ECO's setup repair had stopped after seven buffers on the -77.8 ps
+layout, judging further steps not worth their area; it now weighs period
+above area on routed wires (hook in tools/). Shift mode after ECO reads
++14.5 ps setup at SS and +10.6 ps hold at FF. The partition ends with
+130,472 cells at 70.0% of its core, hold buffers at 4.60% and SLVT at 10.7%.
