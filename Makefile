@@ -49,10 +49,11 @@ flow-slack:
 route-check:
 	@$(foreach level,$(LEVELS),scripts/check_route.sh $(level) $(BUILD)/$(level)/reports/5_eco_drc.rpt signoff/pending && ) true
 
-# every level through the whole command, then the project's own checks
-signoff: route
+# every level through the whole command and its shift-mode IR drop, then the project's own checks
+signoff: route gds
 	@for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level; \
+		$(SIGNOFF) run signoff/$$level-shift.toml --only power,ir --out $(BUILD)/signoff/$$level-shift; \
 	done
 	$(MAKE) own-checks
 
