@@ -1,9 +1,9 @@
 R16: partition grid, refresh and age fixes, and both levels signed again
 ========================================================================
 
-The RTL of commit 7852d7f, the partition's flow of commit 323f4b4 and the
-top's flow of the same commit, all at 8 threads, and the whole sign-off run
-of each level on commit 323f4b4.
+The RTL of commit 7852d7f, both levels' flow and the whole sign-off run of
+each level on commit 9087346 (the partition's flow gives the same figures at
+commit 323f4b4), at 8 threads.
 
 RTL and bench
 -------------
@@ -74,3 +74,64 @@ layout, judging further steps not worth their area; it now weighs period
 above area on routed wires (hook in tools/). Shift mode after ECO reads
 +14.5 ps setup at SS and +10.6 ps hold at FF. The partition ends with
 130,472 cells at 70.0% of its core, hold buffers at 4.60% and SLVT at 10.7%.
+
+A stricter age rule (review B5), which keeps younger ACTs off an aged
+request's bank, passed the bench, but on its netlist the partition's ECO
+stage left 52 router violations beside the write store, and it was taken
+back out of the layout for this run. An earlier full flow had also rebuilt
+the partition under a running sign-off, since make saw the RTL change; that
+run was stopped and started again.
+
+Top
+---
+
+The top's grid took M5 at 2.7 um and 0.216 um wide and M7 at 5.4 um, which
+read 0.96% on VSS and 0.82% on VDD on the R14 layout in the same analysis
+(1.95% and 1.59% as built). With M6 at 5.4 um as well (0.72%) the detailed
+route left 60 violations; with M6 as before it leaves 23. Twenty of them
+are end-of-line keep-outs where the top's wires meet the M6 chain pins on
+``u_chan0``'s west edge, which tie buffers drive, against the partition's
+own M6 wires beside the pins in its abstract::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:net13754 inst:u_chan0
+        bbox = (10.3570, 84.6080) - (10.3680, 84.6080) on Layer M6
+
+The test clocks now run on BUFx12f repeater chains from the west edge to
+their clock muxes, in place of the BUFx2 strings that repair had built
+(0.51 ns to the top's mux at SS in R14). Shift-mode hold at SS went from
+-32.4 ps to +13.1 ps in the flow. Func setup at the d2d receive inputs got
+worse: hold repair for shift mode at FF, and func mode at FF, added
+BUFx4 delay on those inputs, which the setup window at SS cannot give.
+
+=============  ===========  ==========  ================  ==============
+stage          SS setup     FF hold     shift hold FF     router
+=============  ===========  ==========  ================  ==============
+placement      +41.1 ps     -           -                 -
+clock tree     -53.6 ps     -           -                 -
+detailed route -30.8 ps     -4.6 ps     -                 23
+ECO            -44.7 ps     +0.1 ps     -1.9 ps           23
+=============  ===========  ==========  ================  ==============
+
+The clock tree stage's worst paths start at partition outputs whose port
+buffers sit far from the pin: ``u_chan1/up_rsp_id[1]`` has 38.6 fF of
+partition wire behind it in the view (10.5 fF in R14) and a clock-to-output
+of 489 ps at the least load. The ECO stage ends with 89,833 cells at 70.0%
+of the top region, hold buffers at 5.83% and SLVT at 11.7%.
+
+Own checks
+----------
+
+On the ECO databases, with the partitions as netlists (``make
+own-flat-timing``, ``make own-cell-shares``)::
+
+    flat func  slow setup -87.2 ps (597 failing ends), hold -303.2 ps (54 failing ends)
+    flat func  fast setup +68.1 ps, hold -189.1 ps (55 failing ends), top-partition skew 173.6 ps
+               over 7732 pairs, partition-partition skew 81.7 ps over 8532 pairs
+    flat shift slow setup -234.6 ps (98 failing ends), hold -138.4 ps (1212 failing ends)
+    flat shift fast setup +507.4 ps, hold -95.3 ps (1212 failing ends), top-partition skew 222.8 ps
+    mcp_channel: 128318 cells; SLVT 10.83%; hold buffers 4.61% of cell area  ok
+    mcp_top: 87999 cells; SLVT 11.92%; hold buffers 5.85% of cell area  ok
+
+The scan shift simulation was started and stopped, because the two sign-off
+runs beside it left under 8 GB of memory free.
