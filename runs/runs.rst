@@ -33,6 +33,12 @@ r14     mcp_top      detailed route   -           -           -           0     
 r14     mcp_top      ECO (5_eco)      -5.0 ps     -116.5 ps   -7.4 ps     0            0          69.2%
 r14     mcp_top      sign-off timing  -7.7 ps     not read    -7.3 ps     -            0          69.2%
 r14     mcp_channel  ECO (CI, fix)    +11.0 ps    0           +10.2 ps    0            0          69.4%
+r16     mcp_channel  detailed route   -1,025 DRC  -           -           0            1,025      -
+r16     mcp_channel  detailed route   -44 DRC     -           -           0            44         -
+r16     mcp_channel  ECO (5_eco)      -77.8 ps    -12.40 ns   +10.0 ps    0            0          69.7%
+r16     mcp_channel  ECO (5_eco)      +14.8 ps    0           +10.6 ps    0            0          70.0%
+r16     mcp_top      detailed route   -           -           -           0            60         -
+r16     mcp_top      ECO (5_eco)      -44.7 ps    -16.27 ns   +0.1 ps     0            23         70.0%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -45,3 +51,9 @@ Row r14's third line is the top's first route, on partition views whose
 abstract closed each edge up to the pins; it was not extracted. The hold
 column of rows r14 is func mode; the partition's sign-off met every mode
 and corner, and the top's shift-mode hold at SS is -30.8 ps.
+
+Rows r16 are, in order, the partition with M5 at half the pitch, with wider
+M5 straps, with the register files' own M6 straps, and the grid that was
+kept (its first version's 112 via spacing violations aside), then the top
+with M6 at half the pitch and the top that was kept. The first two did not
+close their route and were not extracted.
