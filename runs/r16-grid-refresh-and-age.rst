@@ -44,7 +44,7 @@ grid (pitch, width in um)                          VDD     VSS     routed
 R14: M5 5.4/0.12, M6 10.8, M7 10.8                 4.19%   3.18%   clean
 M5 2.7/0.216, M7 5.4, register file M5 and M6      0.54%   0.41%   1,025 violations
 M5 5.4/0.216, M7 5.4, register file M5 and M6      0.81%   0.73%   44 violations
-M5 5.4/0.12, M7 5.4, register file M5 and M6       0.93%   1.00%   clean, -77.8 ps after ECO
+M5 5.4/0.12, M7 5.4, register file M5 and M6       0.93%   1.00%   clean, -76.8 ps after ECO
 M5 5.4/0.12, M7 5.4, register file M5 at 2.16      1.29%   1.72%   clean, +14.8 ps after ECO
 =================================================  ======  ======  =============================
 
@@ -52,7 +52,7 @@ The denser M5 took 12% of M3's global route capacity in via stacks, and
 the wider one left its violations beside the write store's pin edge. With
 M6 straps over the register files, the router led a write-store output
 round them (49 fF of wire where global route had kept 10 ps in hand), and
-no repair step took the -77.8 ps up. A first version of the last grid also
+no repair step took it up (-76.8 ps). A first version of the last grid also
 joined M6 to M7 in the register files' own grid, which doubled the core
 grid's vias at its edge (112 cut spacing violations on V6). The partition's
 drop stays open; M7, which carries no partition signals, now has half the
@@ -69,9 +69,12 @@ detailed route  -10.7 ps     +1.3 ps     0
 ECO             +14.8 ps     +10.6 ps    0
 ==============  ===========  ==========  ================
 
-The ECO's setup repair had stopped after seven buffers on the -77.8 ps
-layout, judging further steps not worth their area; it now weighs period
-above area on routed wires (hook in tools/). Shift mode after ECO reads
+On that layout the ECO's setup repair stopped after seven buffers at
+-78.1 ps, judging further steps not worth their area. With period weighed
+above area on routed wires (hook in tools/) it still ended at -76.8 ps,
+since its estimate of the detoured net read the miss as mended; the kept
+grid, with the same hook, goes from -10.7 ps after detailed route to
++14.8 ps. Shift mode after ECO reads
 +14.5 ps setup at SS and +10.6 ps hold at FF. The partition ends with
 130,472 cells at 70.0% of its core, hold buffers at 4.60% and SLVT at 10.7%.
 

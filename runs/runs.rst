@@ -35,7 +35,7 @@ r14     mcp_top      sign-off timing  -7.7 ps     not read    -7.3 ps     -     
 r14     mcp_channel  ECO (CI, fix)    +11.0 ps    0           +10.2 ps    0            0          69.4%
 r16     mcp_channel  detailed route   -           -           -           0            1,025      -
 r16     mcp_channel  detailed route   -           -           -           0            44         -
-r16     mcp_channel  ECO (5_eco)      -77.8 ps    -12.40 ns   +10.0 ps    0            0          69.7%
+r16     mcp_channel  ECO (5_eco)      -76.8 ps    -12.46 ns   +10.0 ps    0            0          69.7%
 r16     mcp_channel  ECO (5_eco)      +14.8 ps    0           +10.6 ps    0            0          70.0%
 r16     mcp_top      detailed route   -           -           -           0            60         -
 r16     mcp_top      ECO (5_eco)      -44.7 ps    -16.27 ns   +0.1 ps     0            23         70.0%
