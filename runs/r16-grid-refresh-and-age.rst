@@ -69,12 +69,12 @@ detailed route  -10.7 ps     +1.3 ps     0
 ECO             +14.8 ps     +10.6 ps    0
 ==============  ===========  ==========  ================
 
-On that layout the ECO's setup repair stopped after seven buffers at
--78.1 ps, judging further steps not worth their area. With period weighed
-above area on routed wires (hook in tools/) it still ended at -76.8 ps,
-since its estimate of the detoured net read the miss as mended; the kept
-grid, with the same hook, goes from -10.7 ps after detailed route to
-+14.8 ps. Shift mode after ECO reads
+On the layout with the register files' M6 straps the ECO's setup repair
+stopped after seven buffers at -78.1 ps, judging further steps not worth
+their area. With period weighed above area on routed wires (hook in
+tools/) its last round read +15.3 ps on its own estimate, and the
+extracted layout -76.8 ps. The kept grid, with the same hook, goes from
+-10.7 ps after detailed route to +14.8 ps. Shift mode after ECO reads
 +14.5 ps setup at SS and +10.6 ps hold at FF. The partition ends with
 130,472 cells at 70.0% of its core, hold buffers at 4.60% and SLVT at 10.7%.
 
