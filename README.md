@@ -26,7 +26,28 @@ target against what was measured, with the run record (in `runs/`).
 Layout figures come from run R16: the RTL of commit 7852d7f, both levels'
 flow and both sign-off runs on commit 9087346. Other rows name their run.
 
-@@TABLE@@
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| throughput, `bench_lines_per_kcycle` | at least 995 | 1003 (default stream, the bench's own build); 992 to 1009 over seeds 1 to 10, and below 950 on seeds 15 and 18 of 100 | bench, review B2 | met on the default stream, weak (review B2) |
+| AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 (8 near, 10 far, all phases) | bench | met |
+| oldest request to its column command | at most 600 cycles | 610 in the sign-off command's `starve` run, which fails | R16 sign-off, review B5 | open |
+| setup and hold, partition, every mode and corner | 0 ps | flow after ECO +14.8 ps setup at SS, +10.6 ps hold at FF, shift mode +14.5 ps and +10.6 ps; @@PSLACK@@ | R16 | @@PSLACKSTATE@@ |
+| setup and hold, top, every mode and corner | 0 ps | flow after ECO -44.7 ps setup at SS at the d2d receive inputs, +0.1 ps hold at FF, shift mode hold +13.1 ps at SS and -1.9 ps at FF; @@TSLACK@@ | R16 | open |
+| flat setup and hold across the levels | 0 ps | func SS setup -87.2 ps, FF hold -189.1 ps; shift SS setup -234.6 ps, FF hold -95.3 ps | R16, own check | open |
+| boundary registers across levels at FF | within 15 ps | 173.6 ps top to partition, 81.7 ps between partitions (func); 222.8 ps top to partition (shift) | R16, own check | open |
+| SLVT share of cells | at most 32% | partition 10.83%, top 11.92% | R16, own check | met |
+| hold buffers | under 7% of cell area | partition 4.61%, top 5.85% | R16, own check | met |
+| static IR drop, func mode at the workload's power | 1.8% top, 0.6% partition | top 0.80% VDD, 0.91% VSS (its own cells; the partitions count 0 W there); partition @@PIR@@ | R16 sign-off | top met, partition open |
+| IR drop at 1.25 x peak per rail, both levels and both modes summed | at most 3% | not computed: the shift-mode runs (`signoff/<level>-shift.toml`) have not run | - | open |
+| scan chain length | at most 2,500 flops | partition 2,425, top 2,431 | CI layout check | met |
+| scan shift through every chain | all 40 chains | 40 of 40 with an edge-aligned tester, all four phases, on a trial netlist; not run on the R16 netlists | own script on r05's netlists | open on the final netlists |
+| MBIST on all 37 macros | passes | passes in RTL and with the four partitions as synthesized netlists; the top's netlist not run | r13 | open for the top's netlist |
+| gate-level simulation of the bench | every run from random starts | `starve` fails as in RTL (review B5) | R16 sign-off | open |
+| coverage of lines and branches | 90% each | no figure: the coverage build's `starve` run fails (review B5); 90% was reached at both levels before (r14) | R16 sign-off | open |
+| mutants caught | 85% of 30, 70% of 20 in control | no score at R16 (the check stops at the failing `starve` run); 80% and 90% at r15 | R16 sign-off, r15 | open |
+| router violations | 0 | partition 0, top 23 (at `u_chan0`'s west chain pins) | R16 | open for the top |
+| equivalence, LVS | pass | pass at both levels | R16 sign-off | met |
+| DRC | pass | @@DRC@@ | R16 sign-off | @@DRCSTATE@@ |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -51,7 +72,35 @@ within AGE_LIMIT (review B3).
 
 Open, each with its figure in `signoff/pending` or the review table:
 
-@@OPEN@@
+- the top's d2d receive inputs (-44.7 ps setup at SS in the flow), whose
+  553 ps input budget leaves no window for the hold delay that shift mode
+  and func mode at FF ask for, with 5% derates on a clock tree of about
+  620 ps at SS;
+- 23 router violations at the top, at the M6 chain pins on `u_chan0`'s
+  west edge, and partition outputs whose port buffers sit far from the
+  pin (up to 38.6 fF of partition wire behind a pin in its view);
+- flat timing with the partitions as netlists, and the 15 ps boundary
+  skew;
+- the partition's IR drop (1.29% on VDD and 1.72% on VSS in a static
+  analysis of the R14 layout with the R16 grid, against 0.6%), after three
+  denser grids that the router could not close or that cost setup (see
+  runs/r16), and the summed IR budget, whose shift-mode runs have not been
+  made;
+- review B5: the age rule keeps younger column commands off an aged
+  request's bank but not younger ACTs, so the oldest request can wait 610
+  cycles against 600 and the sign-off command's bench, coverage, gate-level
+  and mutant checks fail on the `starve` run; the stricter rule passes the
+  bench but left 52 router violations in the partition's ECO stage and is
+  not in the layout;
+- review B2 (throughput over random streams) and B4 (age logic of window
+  entries 2 to 47 that no run reaches);
+- the 56 unread `dn_cmd` inputs of the partition;
+- the bench cannot plant a memory fault, since the sign-off command does
+  not let a bench reach inside the design, so MBIST is checked on
+  fault-free memories only;
+- the scan shift simulation on the R16 netlists, and MBIST on the top's
+  netlist;
+- RTL freeze has not been declared: review B5 calls for an RTL change.
 
 ## Using the repository
 
