@@ -447,13 +447,24 @@ module mcp_pc_slots
   end
 
   // simulation checks
+`ifndef SYNTHESIS
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(ins_valid && busy[ins_tag])) else $error("read slots: insert without a free slot");
       assert (!(rd_issue && !pop && pend_count == 6'(PENDING))) else $error("read slots: too many reads in flight");
       assert (!(pop && capture_ok_q && wb_active)) else $error("read slots: inbound line during a write-back");
     end
   end
+`endif
 
   // read-slot macro, slot in the upper address bits
   assign macro_ce = wb_active || read_go;

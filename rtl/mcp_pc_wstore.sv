@@ -468,11 +468,22 @@ module mcp_pc_wstore
   end
 
   // simulation check of the write spacing
+`ifndef SYNTHESIS
+  // the checks start once an edge has seen rst_n low. from a random start the reset stages
+  // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && ins_valid) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && ins_valid) begin
       assert (!hi_pending) else $error("write store: writes to one pseudo-channel in consecutive cycles");
     end
   end
+`endif
 
   // store macro, insert writes before field reads
   assign macro_ce = ins_valid || hi_pending || read_go;
