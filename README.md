@@ -31,13 +31,13 @@ flow and both sign-off runs on commit 9087346. Other rows name their run.
 | throughput, `bench_lines_per_kcycle` | at least 995 | 1003 (default stream, the bench's own build); 992 to 1009 over seeds 1 to 10, and below 950 on seeds 15 and 18 of 100 | bench, review B2 | met on the default stream, weak (review B2) |
 | AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 (8 near, 10 far, all phases) | bench | met |
 | oldest request to its column command | at most 600 cycles | 610 in the sign-off command's `starve` run, which fails | R16 sign-off, review B5 | open |
-| setup and hold, partition, every mode and corner | 0 ps | flow after ECO +14.8 ps setup at SS, +10.6 ps hold at FF, shift mode +14.5 ps and +10.6 ps; @@PSLACK@@ | R16 | @@PSLACKSTATE@@ |
+| setup and hold, partition, every mode and corner | 0 ps | flow after ECO +14.8 ps setup at SS, +10.6 ps hold at FF, shift mode +14.5 ps and +10.6 ps; sign-off met every setup, hold and electrical item in all three modes at SS, TT and FF | R16 | met |
 | setup and hold, top, every mode and corner | 0 ps | flow after ECO -44.7 ps setup at SS at the d2d receive inputs, +0.1 ps hold at FF, shift mode hold +13.1 ps at SS and -1.9 ps at FF; @@TSLACK@@ | R16 | open |
 | flat setup and hold across the levels | 0 ps | func SS setup -87.2 ps, FF hold -189.1 ps; shift SS setup -234.6 ps, FF hold -95.3 ps | R16, own check | open |
 | boundary registers across levels at FF | within 15 ps | 173.6 ps top to partition, 81.7 ps between partitions (func); 222.8 ps top to partition (shift) | R16, own check | open |
 | SLVT share of cells | at most 32% | partition 10.83%, top 11.92% | R16, own check | met |
 | hold buffers | under 7% of cell area | partition 4.61%, top 5.85% | R16, own check | met |
-| static IR drop, func mode at the workload's power | 1.8% top, 0.6% partition | top 0.80% VDD, 0.91% VSS (its own cells; the partitions count 0 W there); partition @@PIR@@ | R16 sign-off | top met, partition open |
+| static IR drop, func mode at the workload's power | 1.8% top, 0.6% partition | top 0.80% VDD, 0.91% VSS (its own cells; the partitions count 0 W there); partition 1.37% VDD, 1.72% VSS (4.19% and 3.18% in R14) | R16 sign-off | top met, partition open |
 | IR drop at 1.25 x peak per rail, both levels and both modes summed | at most 3% | not computed: the shift-mode runs (`signoff/<level>-shift.toml`) have not run | - | open |
 | scan chain length | at most 2,500 flops | partition 2,425, top 2,431 | CI layout check | met |
 | scan shift through every chain | all 40 chains | 40 of 40 with an edge-aligned tester, all four phases, on a trial netlist; not run on the R16 netlists | own script on r05's netlists | open on the final netlists |
