@@ -11,20 +11,24 @@ a fixed latency and leaves on AXI in order per ID. It is built in ASAP7 for
 channel partition `mcp_channel` placed four times (`u_chan0` to `u_chan3`),
 with 37 SRAM macros.
 
-![layout of mcp_top with its four partitions](doc/layout.png)
+![layout of mcp_top with its four partitions after ECO, R16](doc/layout.png)
 
 The design is **not signed off**. Both levels are placed, routed, repaired
 by ECO on the extracted layout and streamed to GDS. The partition routes
 with no router violation and meets timing in all three modes at SS and FF
 in the flow; the top misses setup at its die-to-die receive inputs and has
-23 router violations at the chain pins of `u_chan0`. IR drop, flat timing,
-the boundary skew and the mutant score are open. The table gives every
+23 router violations at the chain pins of `u_chan0`. The oldest request can
+wait 610 cycles against 600 (review B5), which fails the sign-off
+command's bench at both levels; the partition's IR drop, flat timing, the
+boundary skew and the mutant score are open too. The table gives every
 target against what was measured, with the run record (in `runs/`).
 
 ## Targets
 
 Layout figures come from run R16: the RTL of commit 7852d7f, both levels'
 flow and both sign-off runs on commit 9087346. Other rows name their run.
+Later commits change documents, the open items and two simulation checks,
+which leave the synthesized netlist unchanged.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -32,7 +36,7 @@ flow and both sign-off runs on commit 9087346. Other rows name their run.
 | AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 (8 near, 10 far, all phases) | bench | met |
 | oldest request to its column command | at most 600 cycles | 610 in the sign-off command's `starve` run, which fails | R16 sign-off, review B5 | open |
 | setup and hold, partition, every mode and corner | 0 ps | flow after ECO +14.8 ps setup at SS, +10.6 ps hold at FF, shift mode +14.5 ps and +10.6 ps; sign-off met every setup, hold and electrical item in all three modes at SS, TT and FF | R16 | met |
-| setup and hold, top, every mode and corner | 0 ps | flow after ECO -44.7 ps setup at SS at the d2d receive inputs, +0.1 ps hold at FF, shift mode hold +13.1 ps at SS and -1.9 ps at FF; @@TSLACK@@ | R16 | open |
+| setup and hold, top, every mode and corner | 0 ps | flow after ECO -44.7 ps setup at SS at the d2d receive inputs, +0.1 ps hold at FF, shift mode hold +13.1 ps at SS and -1.9 ps at FF; the sign-off command's timing reports read -44.1 ps setup at SS (func, mbist) and -2.6 ps hold at FF (shift), with a slew of 423 ps against 320 ps at one repeater input | R16 | open |
 | flat setup and hold across the levels | 0 ps | func SS setup -87.2 ps, FF hold -189.1 ps; shift SS setup -234.6 ps, FF hold -95.3 ps | R16, own check | open |
 | boundary registers across levels at FF | within 15 ps | 173.6 ps top to partition, 81.7 ps between partitions (func); 222.8 ps top to partition (shift) | R16, own check | open |
 | SLVT share of cells | at most 32% | partition 10.83%, top 11.92% | R16, own check | met |
@@ -47,7 +51,7 @@ flow and both sign-off runs on commit 9087346. Other rows name their run.
 | mutants caught | 85% of 30, 70% of 20 in control | no score at R16 (the check stops at the failing `starve` run); 80% and 90% at r15 | R16 sign-off, r15 | open |
 | router violations | 0 | partition 0, top 23 (at `u_chan0`'s west chain pins) | R16 | open for the top |
 | equivalence, LVS | pass | pass at both levels | R16 sign-off | met |
-| DRC | pass | @@DRC@@ | R16 sign-off | @@DRCSTATE@@ |
+| DRC | pass | not finished at either level when these figures were written | R16 sign-off | open |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -68,7 +72,16 @@ configurations of both levels. The refresh round robin now survives a core
 reset within the device's limit (review B1), and a window entry is aged
 within AGE_LIMIT (review B3).
 
-@@SIGNOFF@@
+The R16 sign-off runs (commit 9087346) passed, at the partition: lock,
+placement, size, grid, design, LVS, crossings, equivalence, the RTL check,
+macros, power, parasitics, electrical (every port buffered), slack (every
+mode at SS, TT and FF) and corners; and at the top: lock, placement, size,
+structure, design, grid, equivalence, crossings, LVS, corners, power,
+macros and IR (0.80% on VDD, 0.91% on VSS against 1.8%). Both fail the
+bench, coverage, gate-level and mutant checks on the `starve` run (review
+B5), and the partition its IR limit. The runs had not finished their
+routing, DRC and timing audit checks when these figures were written, so
+neither has a verdict line yet; the records are in `runs/r16`.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
