@@ -138,3 +138,40 @@ own-flat-timing``, ``make own-cell-shares``)::
 
 The scan shift simulation was started and stopped, because the two sign-off
 runs beside it left under 8 GB of memory free.
+
+Sign-off
+--------
+
+Both whole runs on commit 9087346, the partition at 2 jobs and the top at
+4, side by side after a first partition run at 4 jobs had taken the
+machine to within 1 GB of its memory and was stopped. Lines read from the
+logs while the runs went on::
+
+    mcp_channel
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    OPEN  ir           fail drop/VDD: 1.3706 % (at most 0.6), 9.59 mV at memory_clock_818241 (99.819, 3.51)
+                       fail drop/VSS: 1.7181 % (at most 0.6), 12 mV at g_pc[0].g_on.u_pc.u_shadow0.u_macro
+    FAIL  bench        fail run/test=starve: ... waited 610 cycles for its column command
+
+    mcp_top
+    FAIL  ir           fail pending/*: nothing fails under the pending row mcp_top:ir:*: remove the row
+    OPEN  mutants      error run: with no mutant on, run test=starve of mcp_tb does not pass
+    OPEN  gatesim      0 of 24 items passed
+
+The top's IR passes at 0.80% on VDD and 0.91% on VSS (1.8%), with the
+partitions counted at 0 W in its analysis. The gate-level runs fail on
+``starve`` as in RTL, and from all ones also at a read-slot assertion that
+acted before reset; that check and the write store's now start once an
+edge has seen reset (the synthesized netlist is unchanged). The bench rows
+of both levels entered the open list after the runs had started, so the
+runs mark them FAIL. From the top's timing reports, before its slack check
+had given its items: func setup -44.1 ps at SS and shift hold -2.6 ps at
+FF, both at the d2d receive inputs.
+
+The partition passed lock, placement, size, grid, design, LVS, crossings,
+equivalence, the RTL check, macros, power, parasitics and corners; the top
+passed lock, placement, size, structure, design, grid, equivalence,
+crossings, LVS, corners, power and macros. Routing, DRC, the timing audits
+and the project checks of the command had not finished when this record
+was written.
