@@ -175,3 +175,20 @@ passed lock, placement, size, structure, design, grid, equivalence,
 crossings, LVS, corners, power and macros. Routing, DRC, the timing audits
 and the project checks of the command had not finished when this record
 was written.
+
+The top's routing check failed with 10,058 end-of-line keep-out markers,
+all where the top's wires end at the partitions' chain pins (M4 6,578, M6
+3,382, M5 98), spread over all four partitions::
+
+    FAIL  routing      5 of 8 items passed, 5515 s
+            fail rules/Lef58EolKeepOut/M4: 6578 ... _020517_ and inst:u_chan3 at 711.572 10.368 um
+
+The partitions' abstract gives each pin's own partition wire as an
+obstruction that overlaps the pin, so a top wire that ends on the pin ends
+against it; the router counted 23. Whether the drawn layout breaks the rule
+is for the DRC check, which had not finished.
+
+The partition's whole run was stopped at 05:48 after its bench check
+(4,113 s) by the project's memory guard, a script that stops it when less
+than 2.5 GB are free, to keep the top's run alive; its gate-level, routing,
+DRC, audit and project checks were started again with ``--only``.

@@ -49,7 +49,7 @@ which leave the synthesized netlist unchanged.
 | gate-level simulation of the bench | every run from random starts | `starve` fails as in RTL (review B5) | R16 sign-off | open |
 | coverage of lines and branches | 90% each | no figure: the coverage build's `starve` run fails (review B5); 90% was reached at both levels before (r14) | R16 sign-off | open |
 | mutants caught | 85% of 30, 70% of 20 in control | no score at R16 (the check stops at the failing `starve` run); 80% and 90% at r15 | R16 sign-off, r15 | open |
-| router violations | 0 | partition 0, top 23 (at `u_chan0`'s west chain pins) | R16 | open for the top |
+| router violations | 0 | partition 0, top 23 (at `u_chan0`'s west chain pins) in the router; the sign-off command's routing check counts 10,058 end-of-line markers at the top's partition pins | R16 | open for the top |
 | equivalence, LVS | pass | pass at both levels | R16 sign-off | met |
 | DRC | pass | not finished at either level when these figures were written | R16 sign-off | open |
 
@@ -79,9 +79,14 @@ mode at SS, TT and FF) and corners; and at the top: lock, placement, size,
 structure, design, grid, equivalence, crossings, LVS, corners, power,
 macros and IR (0.80% on VDD, 0.91% on VSS against 1.8%). Both fail the
 bench, coverage, gate-level and mutant checks on the `starve` run (review
-B5), and the partition its IR limit. The runs had not finished their
-routing, DRC and timing audit checks when these figures were written, so
-neither has a verdict line yet; the records are in `runs/r16`.
+B5), and the partition its IR limit. The top's routing check found 10,058
+end-of-line keep-out markers where its wires end at the partitions' chain
+pins, against the partitions' own wires that their abstract gives as
+obstructions beside each pin. The partition's whole run was stopped after
+its bench check by the project's memory guard, which protects the top's
+run, so its routing, DRC, gate-level, audit and project checks were started
+again alone. Neither level had a verdict line when these figures were
+written; the records are in `runs/r16`.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
