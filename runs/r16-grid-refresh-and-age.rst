@@ -192,3 +192,11 @@ The partition's whole run was stopped at 05:48 after its bench check
 (4,113 s) by the project's memory guard, a script that stops it when less
 than 2.5 GB are free, to keep the top's run alive; its gate-level, routing,
 DRC, audit and project checks were started again with ``--only``.
+
+At 06:07 a call of ``make chains`` rebuilt the partition's flow through its
+ECO stage and the top's placement under the running checks, since make
+took the new date of two RTL files whose checks had changed; it gave the
+same figures and the same netlist (5_eco.v unchanged), and the views and
+streams were not rebuilt. The runs were stopped at the session's end with
+the top's DRC and timing audits and the partition's repeated checks still
+going, so neither level has a verdict line from R16.
