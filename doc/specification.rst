@@ -330,9 +330,11 @@ be reordered, and the pick prefers, in this order:
 
 A PRE for another request is allowed only when no request targets the open
 row. When the oldest request is aged, younger row hits no longer hold its
-bank's row open, and while it is not a row hit, younger column commands to
-its bank wait. While a refresh is due on a bank, requests issue no command to
-that bank. AGE_LIMIT is 256 cycles, which is long against the 42-cycle row
+bank's row open, and while it is not a row hit, younger requests issue no
+ACT, RD or WR to its bank. A younger ACT would otherwise take the bank while
+the aged request waits out tRP after its own PRE, and cost it a whole row
+cycle each time. While a refresh is due on a bank, requests issue no command
+to that bank. AGE_LIMIT is 256 cycles, which is long against the 42-cycle row
 cycle and short against the 7,680-cycle refresh interval of a bank.
 
 Check-and-issue is a three-stage pipeline. A request at the pass register

@@ -458,10 +458,13 @@ module mcp_pc_check
   assign from_idle = check_source == SOURCE_IDLE;
   // a bank that owes a refresh takes no ACT, RD or WR, or a stream of row hits could keep its precharge out
   assign refresh_block = refresh_due && refresh_bank == check_bank;
+  // younger requests take no ACT, RD or WR on the bank of an aged request that is not a row hit. An ACT
+  // of theirs while the aged request sleeps out its tRP would cost it a whole row cycle, again and again.
   assign age_block = aged_block && aged_bank == check_bank && !check_oldest;
   assign precharge_timing = ok_ras && ok_rtp && ok_wrp;
 
-  assign go_act = base && from_entry && !stored_open && ok_rp && ok_rc && ok_rfc && act_space && !refresh_block;
+  assign go_act = base && from_entry && !stored_open && ok_rp && ok_rc && ok_rfc && act_space && !age_block
+               && !refresh_block;
   assign go_rd = base && from_entry && stored_open && row_hit && !check_write && !check_blocked && ok_rcd && rd_space
               && !age_block && !refresh_block;
   assign go_wr = base && from_entry && stored_open && row_hit && check_write && check_wready && !check_blocked && ok_rcd
@@ -599,7 +602,7 @@ module mcp_pc_check
   assign fail_col = from_entry && stored_open && row_hit && !ok_rcd;
   assign fail_pre = stored_open && !precharge_timing && (from_entry && !row_hit && check_aged || from_refresh || from_idle);
   assign fail_ref = from_refresh && !stored_open && !ok_rp;
-  assign fail_fixed = from_entry && (refresh_block || stored_open && row_hit && age_block);
+  assign fail_fixed = from_entry && (refresh_block || age_block && (!stored_open || row_hit));
 
   always_comb begin
     fail_stamp = last_pre;
