@@ -335,3 +335,60 @@ proc report_stage {stage {region {}} {timing 1}} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   }
 }
+
+# signal nets that the router's violation report names
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "violation report $report names net $name, which the design lacks"
+      }
+      if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
+proc violation_count {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# A layout with shorts left by the router cannot be extracted. The signal nets in the violations lose their
+# wires and are routed again, globally and in detail, up to the given number of rounds.
+proc route_again {report rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [violation_nets $report]
+    puts "route_again: round $round, [violation_count $report] violations, [llength $nets] signal nets"
+    if {![llength $nets]} {
+      return
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report {*}[tool_options detailed_route]
+  }
+  puts "route_again: [violation_count $report] violations left"
+}

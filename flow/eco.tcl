@@ -16,7 +16,9 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin {*}[tool_options repair_hold]
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc [file join $report_dir 5_eco_drc.rpt] {*}[tool_options detailed_route]
+set drc_report [file join $report_dir 5_eco_drc.rpt]
+detailed_route -output_drc $drc_report {*}[tool_options detailed_route]
+route_again $drc_report $route_rounds
 filler_placement $fill_cells
 global_connect
 save_stage 5_eco

@@ -18,7 +18,9 @@ estimate_parasitics -global_routing
 report_stage 4_global_repair [utilization_region]
 
 # detailed route
-detailed_route -output_drc [file join $report_dir 4_route_drc.rpt] {*}[tool_options detailed_route]
+set drc_report [file join $report_dir 4_route_drc.rpt]
+detailed_route -output_drc $drc_report {*}[tool_options detailed_route]
+route_again $drc_report $route_rounds
 filler_placement $fill_cells
 global_connect
 

@@ -82,6 +82,7 @@ set eco_setup_margin 5
 
 # routing
 set route_time_limit 1200
+set route_rounds 2
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
