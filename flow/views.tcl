@@ -30,6 +30,11 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $build_dir ${level}_$corner.lib]
 # The top wires its pins at the boundary, so the abstract keeps the partition's own shapes exactly near
 # the edge and closes the rest. Grown and merged shapes reach the pins and leave no legal way into them.
+# The abstract lists the pins' own wires as obstructions, which a top wire ending on a pin meets in its
+# end-of-line keep-out; lef_pins.py gives that metal back to the pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 [file join $build_dir $level.lef]
+  set edge_detail 2.0
+  set lef [file join $build_dir $level.lef]
+  write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $lef
+  puts [exec python3 [file join [file dirname [info script]] lef_pins.py] $lef $edge_detail]
 }
