@@ -37,7 +37,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions join from their M7 pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mcp_channel
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mcp_channel \
+  -halo [lrepeat 4 $partition_strap_halo]
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # memories

@@ -6,6 +6,9 @@ set channel_width 10.0
 set end_width 10.0
 set partition_grid 0.432
 set macro_halo 2.0
+# The core grid's straps stop this far outside each partition. Without it they ran on into the band at
+# the partition's edge that its abstract draws in detail, and an M6 strap ended 35 nm from a partition wire.
+set partition_strap_halo 0.5
 set tap_distance 25.0
 set partitions {0 R0 1 R0 top - 2 MY 3 MY}
 
