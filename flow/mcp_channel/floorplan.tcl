@@ -110,6 +110,30 @@ set register_file_width [expr {[[[ord::get_db] findMaster fakeregfile_64x64] get
 place_row $north north
 place_row $south south
 
+# pin edge clearance
+# The placer packed cells up to the memories' pin edges, and after repair on a routed netlist the router
+# left shorts there. A soft blockage keeps placed cells back from each pin edge, while repair buffers may
+# still stand in it.
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+      }
+    }
+  }
+  set width [expr {round($pin_edge_clearance * $dbu)}]
+  if {[tcl::mathop::+ {*}$xs] / [llength $xs] > ([$box xMin] + [$box xMax]) / 2} {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  $blockage setSoft
+}
+
 # chain pins
 # Each up_ port and its dn_ twin share one track height, so that the chain nets between neighbours run
 # straight across the channel.

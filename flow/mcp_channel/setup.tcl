@@ -5,6 +5,7 @@ set core_margin 1.08
 set macro_halo 2.0
 set macro_gap 20.0
 set register_file_gap 2.0
+set pin_edge_clearance 4.0
 set tap_distance 25.0
 
 # pins
