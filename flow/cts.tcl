@@ -167,6 +167,24 @@ proc mean_register_latency {clock corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# the input of a clock mux that the clock port drives, through buffers
+proc functional_input {root} {
+  foreach pin [get_pins -filter "direction == input" $root/*] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] clk] >= 0} {
+        return [get_full_name $pin]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  error "no input of $root is driven from the clock port"
+}
+
 proc place_of {pin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set iterm [sta::sta_to_db_pin $pin]
@@ -201,6 +219,16 @@ proc insert_after {pin name} {
   lassign [place_of [get_pins $pin]] x y
   set y [expr {$y + 1.0 * [llength $delay_cells]}]
   lappend delay_cells [insert_buffer -buffer_cell $balance_buffer -net [get_nets -of_objects [get_pins $pin]] \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+}
+
+# a chain ahead of a pin stands in a column from the pin, one buffer a micron
+proc insert_ahead {pin name} {
+  global balance_buffer delay_cells ahead_count
+  lassign [place_of [get_pins $pin]] x y
+  incr ahead_count($pin)
+  set y [expr {$y + 1.0 * $ahead_count($pin)}]
+  lappend delay_cells [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pin] \
     -location [list $x $y] -buffer_name $name -net_name $name]
 }
 
@@ -344,10 +372,13 @@ if {[llength [partition_pins]]} {
   }
   puts [format "cts: partition latency %.1f ps inside, registers %.1f ps, target %.1f ps" $inside $registers $target]
 
+  # The delay goes ahead of the mux's functional input, which leaves the shift clock's tree shorter and so
+  # smaller on-chip variation in shift mode.
   foreach root $register_clock_roots {
+    set input [functional_input $root]
     set count [pad_clock register_delay $target [list mean_register_latency core_clk $balance_corner] \
-      [list insert_after $root/Y]]
-    puts "cts: $count delay buffers behind $root"
+      [list insert_ahead $input]]
+    puts "cts: $count delay buffers ahead of $input"
   }
   set registers [mean_register_latency core_clk $balance_corner]
 
