@@ -280,10 +280,15 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
        waits 124 and 118 cycles for a write-store line before it enters the
        window, so the bench's count from the handshake overstates the wait.
      - high
-     - Holding younger ACTs too, with the same fixed sleep as a held column
-       command, brought the longest age-round wait to 304 cycles over seeds
-       1 to 10 in the bench, with all twelve runs passing at the default
-       seed. With that RTL the partition's ECO stage left 52 router
-       violations beside the write store, so it is not in the layout yet.
-       Open.
-     - ``starve`` (fails with +seed=1 to 4, 6, 7, 8 and 10)
+     - Younger requests now take no ACT on the aged request's bank either,
+       while it is not a row hit, with the same fixed sleep as a held column
+       command (specification, Scheduling). The longest age-round wait is 304
+       cycles over seeds 1 to 10, and all twelve runs pass at the default
+       seed. The partition's first layout with this RTL left 52 router
+       violations at the write store's pin edge; with the placer kept back
+       from the memories' pin edges it routes clean (R17). The row-hit check
+       still fails with +seed=2 and 7, where the write waits up to 124 cycles
+       in the top for a write-store line before it enters the window, and the
+       bench counts from the handshake. Open for those two seeds.
+     - ``starve`` (age rounds pass with +seed=1 to 10, the row-hit check
+       fails with +seed=2 and 7)
