@@ -126,6 +126,8 @@ foreach {iterm register} $memory_clocks {
   }
   $iterm connect $feed
   lassign [$iterm getAvgXY] found x y
+  set centre_y [expr {[[[ord::get_db_block] getDieArea] yMax] / 2.0}]
+  set y [expr {$y + ($y < $centre_y ? 1 : -1) * $memory_clock_inset * $dbu}]
   insert_buffer -buffer_cell $memory_clock_buffer \
     -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

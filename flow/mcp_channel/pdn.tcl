@@ -33,14 +33,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # register files
-# each draws about 6.5 mW through its M4 straps, which one core M5 strap alone cannot carry. M5 straps
-# of its own carry it to the core's M6, which stays open for the signals that cross the files.
+# each draws about 6.5 mW through its M4 straps, which the core straps alone cannot carry
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient {R0 R180 MX MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid register_files -layer M5 -width $register_file_m5_width -spacing [expr {$register_file_m5_pitch / 2 - $register_file_m5_width}] \
   -pitch $register_file_m5_pitch -offset 0.3
+add_pdn_stripe -grid register_files -layer M6 -width $register_file_m6_width \
+  -spacing [expr {$register_file_m6_pitch / 2 - $register_file_m6_width}] -pitch $register_file_m6_pitch -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} \

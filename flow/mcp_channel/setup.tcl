@@ -22,20 +22,22 @@ set north_pins {clk rst_n chan_id* ring_*}
 set south_pins {test_mode scan_en mbist_en scan_in* scan_out*}
 
 # power grid
-# At 2.2 W/mm2 the single core M5 strap over each register file and the rails' distance to the M5 via
-# stacks set the drop (4.19% in R14). Denser or wider M5 straps read 0.54% and 0.81%, but the router then
-# left 1,025 and 44 violations beside the memories' pin edges, so M5 stays as it was. M7, which carries
-# no signals here, takes half the pitch, and the register files get M5 straps of their own: with M6 straps
-# over them too (0.93%) a memory output beside them was led round the files and missed setup by 77 ps.
+# At 2.2 W/mm2 the shadow register files set the drop, each drawing about 6.5 mW through its M4 straps
+# (4.19% in R14). They get M5 and M6 straps of their own, and the core M5 and M6 half the pitch. Denser
+# grids left router violations beside the memories' pin edges, and M6 over the files led a memory output
+# round them (-77 ps), until the placer was kept back from the pin edges (R17). M7, which carries no
+# signals here, takes half the pitch as well.
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 5.4
 set register_file_m5_width 0.12
-set register_file_m5_pitch 2.16
+set register_file_m5_pitch 0.54
+set register_file_m6_width 0.288
+set register_file_m6_pitch 2.16
 
 # placement
 set place_density 0.70
@@ -57,6 +59,9 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_max_skew 30
 set memory_clock_buffer BUFx4_ASAP7_75t_L
+# The register files' clock pins lie on the die's edge rows, where two clock buffers side by side were
+# the worst points of VDD once the files' own grid was dense.
+set memory_clock_inset 5.4
 set hold_margin 10
 
 # global route and ECO

@@ -59,6 +59,7 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_max_skew 30
 set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_inset 0.0
 set hold_margin 5
 
 # partition clock balance
