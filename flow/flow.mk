@@ -94,6 +94,7 @@ $(FLOW_BUILD)/mcp_top/mcp_top.gds: $(FLOW_BUILD)/mcp_top/$(FINAL_STAGE).def $(PA
 # partition views for the top, one corner a session, from the final routed partition
 $(PARTITION_DIR)/mcp_channel.lef: $(PARTITION_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/lef_pins.py
 	$(call run_stage,mcp_channel,views_slow,flow/views.tcl,CORNER=slow VIEW_STAGE=$(FINAL_STAGE))
+	@touch $(PARTITION_DIR)/mcp_channel_slow.lib
 
 $(PARTITION_DIR)/mcp_channel_slow.lib: $(PARTITION_DIR)/mcp_channel.lef ;
 
