@@ -39,6 +39,17 @@ r16     mcp_channel  ECO (5_eco)      -76.8 ps    -12.46 ns   +10.0 ps    0     
 r16     mcp_channel  ECO (5_eco)      +14.8 ps    0           +10.6 ps    0            0          70.0%
 r16     mcp_top      detailed route   -           -           -           0            60         -
 r16     mcp_top      ECO (5_eco)      -44.7 ps    -16.27 ns   +0.1 ps     0            23         70.0%
+r17     mcp_channel  ECO (5_eco)      -           -           -           0            53         -
+r17     mcp_channel  ECO (5_eco)      +11.5 ps    0           +11.1 ps    0            0          69.6%
+r17     mcp_channel  ECO (5_eco)      +11.7 ps    0           +11.9 ps    0            0          69.7%
+r17     mcp_channel  global route     -           -           -           463          -          -
+r17     mcp_channel  detailed route   -           -           -           0            1,165      -
+r17     mcp_top      ECO (5_eco)      -39.7 ps    -6.79 ns    +0.1 ps     0            0          69.5%
+r17     mcp_top      ECO (5_eco)      -71.2 ps    -22.78 ns   +0.3 ps     0            0          69.4%
+r17     mcp_top      ECO (5_eco)      -52.2 ps    -5.25 ns    +0.2 ps     0            0          69.4%
+r17     mcp_top      ECO (5_eco)      -28.4 ps    -0.89 ns    +0.3 ps     0            0          68.7%
+r17     mcp_top      ECO (5_eco)      -15.4 ps    -1.78 ns    +2.4 ps     0            0          68.8%
+r18     mcp_top      bench, mutants   -           -           -           -            -          -
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -57,3 +68,14 @@ M5 straps, with the register files' own M6 straps, and the grid that was
 kept (its first version's 112 via spacing violations aside), then the top
 with M6 at half the pitch and the top that was kept. The first two did not
 close their route and were not extracted.
+
+Rows r17 are, in order, the partition with the younger-ACT rule before the
+pin-edge blockages (46 of its 53 violations shorts, not extracted), with
+them, and with the denser grid that was kept; the partition with its port
+buffers beside their pins (global route overflow of 463, not routed in
+detail) and with BUFx12f output port buffers (not extracted); then the top
+with the receive registers on a branch of their own (two forms), with the
+delay ahead of the mux alone, with SLVT hold buffers, and the top that was
+kept. The top's rows before the last ran on R16's partition views at 6
+threads, and the SLVT row on the views of the second partition row.
+
