@@ -174,10 +174,13 @@ module mcp_chain_end
 `ifndef SYNTHESIS
   // the checks start once an edge has seen rst_n low. from a random start the reset stages
   // clear only at the first clock edge, because rst_n has no falling edge at time zero.
+  // a scan shift scrambles the state, so they stop while scan_en is high and start again at the next reset
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b0)
+    if (scan_en !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (rst_n === 1'b0)
       reset_seen <= 1'b1;
   end
 
