@@ -1,5 +1,7 @@
 include = "signoff/mcp_channel.limits.toml"
 design = "designs/mcp_channel.json"
+# the timing audits of a 130,000-cell layout outrun the default time-outs
+patience = 3
 
 [files]
 synth = "build/mcp_channel/synth.v"
@@ -17,6 +19,24 @@ sdc = ["constraints/mcp_channel/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mcp_channel/mbist.sdc"]
+
+# Architecture, section Partition chains: a side has two partitions, so only the near one forwards the far
+# one's traffic, which arrives in the lower command slots and credit bits; the bus keeps one width on both sides
+[[allow]]
+what = "unread_input"
+names = [
+         "dn_cmd[48]", "dn_cmd[49]", "dn_cmd[50]", "dn_cmd[51]", "dn_cmd[52]", "dn_cmd[53]",
+         "dn_cmd[54]", "dn_cmd[55]", "dn_cmd[56]", "dn_cmd[57]", "dn_cmd[58]", "dn_cmd[59]",
+         "dn_cmd[60]", "dn_cmd[61]", "dn_cmd[62]", "dn_cmd[63]", "dn_cmd[64]", "dn_cmd[65]",
+         "dn_cmd[66]", "dn_cmd[67]", "dn_cmd[68]", "dn_cmd[69]", "dn_cmd[70]", "dn_cmd[71]",
+         "dn_cmd[72]", "dn_cmd[73]", "dn_cmd[74]", "dn_cmd[75]", "dn_cmd[76]", "dn_cmd[77]",
+         "dn_cmd[78]", "dn_cmd[79]", "dn_cmd[80]", "dn_cmd[81]", "dn_cmd[82]", "dn_cmd[83]",
+         "dn_cmd[84]", "dn_cmd[85]", "dn_cmd[86]", "dn_cmd[87]", "dn_cmd[88]", "dn_cmd[89]",
+         "dn_cmd[90]", "dn_cmd[91]", "dn_cmd[92]", "dn_cmd[93]", "dn_cmd[94]", "dn_cmd[95]",
+         "dn_req_credit[2]", "dn_req_credit[3]", "dn_rd_credit[2]", "dn_rd_credit[3]", "dn_wr_credit[2]", "dn_wr_credit[3]",
+         "dn_pc_ready[2]", "dn_pc_ready[3]"
+]
+reason = "the downstream bus keeps the upstream width, and the far partition fills only its lower command slots and credit bits, since a side has two partitions"
 
 [[macro]]
 name = "fakeram_256x128"
