@@ -166,6 +166,52 @@ proc port_buffers {} {
   return $cells
 }
 
+# port buffers pulled towards their pins
+# A port net takes no repair, and at the top the port nets of two abutting partitions join into one, so a
+# buffer placed deep inside left up to 550 ps of slew at the pins (R17). The long wire moves behind the
+# buffer, where design repair can split it.
+proc draw_port_buffers_in {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set moved 0
+  set farthest 0.0
+  foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+      set farthest [expr {max($farthest, $distance / $dbu)}]
+      if {$distance <= $limit} {
+        continue
+      }
+      set scale [expr {$limit / $distance}]
+      set nx [expr {$px + ($cx - $px) * $scale - ([$box xMax] - [$box xMin]) / 2.0}]
+      set ny [expr {$py + ($cy - $py) * $scale - ([$box yMax] - [$box yMin]) / 2.0}]
+      $inst setLocation [expr {round($nx)}] [expr {round($ny)}]
+      incr moved
+    }
+  }
+  puts [format "port buffers: %d drawn to within %.0f um of their pins, the farthest was %.1f um" $moved $reach $farthest]
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db [file join $build_dir $stage.odb]

@@ -8,7 +8,10 @@ in its end-of-line keep-out, and the router and the routing check count a violat
 on a pin's layer that overlaps or abuts the pin is the pin's net, so such obstructions move into the pin.
 Only shapes within the edge band that the abstract keeps in detail are moved; the closed interior stays.
 
-usage: lef_pins.py LEF EDGE_UM       rewrites LEF in place
+The abstract has no cut shapes. Given a file of the partition's cuts within the edge band (one per line:
+layer and rectangle in um), they are added as obstructions, so that a top via keeps its spacing to them.
+
+usage: lef_pins.py LEF EDGE_UM [CUTS]       rewrites LEF in place
 """
 import re
 import sys
@@ -21,9 +24,16 @@ def touches(a, b):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     path, edge = sys.argv[1], float(sys.argv[2])
+    cuts = []
+    if len(sys.argv) == 4:
+        for number, line in enumerate(open(sys.argv[3]), 1):
+            words = line.split()
+            if len(words) != 5:
+                sys.exit(f'{sys.argv[3]}:{number}: unparsed cut: {line.strip()}')
+            cuts.append((words[0], tuple(float(v) for v in words[1:])))
     lines = open(path).read().split('\n')
 
     size = next((re.match(r'\s*SIZE\s+(\S+)\s+BY\s+(\S+)', l) for l in lines if re.match(r'\s*SIZE\s', l)), None)
@@ -91,16 +101,33 @@ def main():
     inserts = {}
     for index, (name, layer, line) in moves.items():
         inserts.setdefault(pin_layer_line[(name, layer)], []).append(line)
+    obs_end = None
+    in_obs = False
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ['OBS']:
+            in_obs = True
+        elif in_obs and words == ['END']:
+            obs_end, in_obs = index, False
+    if cuts and obs_end is None:
+        sys.exit(f'{path}: no end of the obstructions to add {len(cuts)} cuts to')
+
     out = []
     for index, line in enumerate(lines):
         if index in moves:
             continue
+        if index == obs_end:
+            for layer in sorted({layer for layer, rect in cuts}):
+                out.append(f'    LAYER {layer} ;')
+                for cut_layer, rect in cuts:
+                    if cut_layer == layer:
+                        out.append('      RECT ' + ' '.join(f'{v:.4f}' for v in rect) + ' ;')
         out.append(line)
         for moved in inserts.get(index, []):
             out.append('        RECT ' + ' '.join(moved.split()[1:]))
     open(path, 'w').write('\n'.join(out))
     print(f'{path}: {len(moves)} obstruction shapes moved into {len({m[0] for m in moves.values()})} of '
-          f'{len(pins)} signal pins')
+          f'{len(pins)} signal pins, {len(cuts)} cut obstructions added')
 
 
 if __name__ == '__main__':

@@ -29,6 +29,9 @@ set_dont_touch [port_buffers]
 
 # timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density
+if {[info exists port_buffer_reach]} {
+  draw_port_buffers_in $port_buffer_reach
+}
 
 # scan enable tree
 # The port alone would drive every SE pin, and a port net gets no buffers from design repair.

@@ -32,9 +32,64 @@ write_timing_model -library_name ${level}_$corner -cell_name $level [file join $
 # the edge and closes the rest. Grown and merged shapes reach the pins and leave no legal way into them.
 # The abstract lists the pins' own wires as obstructions, which a top wire ending on a pin meets in its
 # end-of-line keep-out; lef_pins.py gives that metal back to the pins.
+# cuts near the edge
+# The abstract has no cut shapes, so a top via on a pin could stand too close to the partition's own via
+# on it, unseen by the router (V4 and V5 spacing at sign-off, R17). They are added as obstructions.
+proc edge_cuts {path band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set limit [expr {round($band * $dbu)}]
+  set x0 [expr {[$die xMin] + $limit}]
+  set x1 [expr {[$die xMax] - $limit}]
+  set y0 [expr {[$die yMin] + $limit}]
+  set y1 [expr {[$die yMax] - $limit}]
+  set out [open $path w]
+  set count 0
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia]} {
+        continue
+      }
+      if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] vx vy
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+          continue
+        }
+        puts $out [format "%s %.4f %.4f %.4f %.4f" [$layer getName] \
+          [expr {($vx + [$box xMin] - [$die xMin]) / double($dbu)}] [expr {($vy + [$box yMin] - [$die yMin]) / double($dbu)}] \
+          [expr {($vx + [$box xMax] - [$die xMin]) / double($dbu)}] [expr {($vy + [$box yMax] - [$die yMin]) / double($dbu)}]]
+        incr count
+      }
+    }
+  }
+  close $out
+  puts "views: $count cut shapes of signal wires within $band um of the edge"
+}
+
 if {$corner eq "slow"} {
   set edge_detail 2.0
   set lef [file join $build_dir $level.lef]
+  set cuts [file join $build_dir edge_cuts.txt]
   write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $lef
-  puts [exec python3 [file join [file dirname [info script]] lef_pins.py] $lef $edge_detail]
+  edge_cuts $cuts $edge_detail
+  puts [exec python3 [file join [file dirname [info script]] lef_pins.py] $lef $edge_detail $cuts]
 }

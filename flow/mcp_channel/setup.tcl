@@ -6,6 +6,8 @@ set macro_halo 2.0
 set macro_gap 20.0
 set register_file_gap 2.0
 set pin_edge_clearance 4.0
+# port buffers within this distance of their pins
+set port_buffer_reach 30.0
 set tap_distance 25.0
 
 # pins
