@@ -59,8 +59,9 @@ endef
 DESIGN_mcp_channel ?= designs/mcp_channel.json
 DESIGN_mcp_top ?= design.json
 $(eval $(call synth_level,mcp_channel,$(DESIGN_mcp_channel),))
-# the top takes the partition's slow view once the layout has written it
-$(eval $(call synth_level,mcp_top,$(DESIGN_mcp_top),mcp_channel,$(wildcard $(BUILD)/mcp_channel/mcp_channel_slow.lib)))
+# The partition stays a black box without timing, as in a clean build, where its view does not exist yet.
+# Taking the view whenever an older layout had left one made the top's netlist depend on the build's history.
+$(eval $(call synth_level,mcp_top,$(DESIGN_mcp_top),mcp_channel,))
 
 # equivalence of each synthesized netlist with its RTL, run in the real build folder because the checker refuses
 # paths through links and inputs beside its job
