@@ -712,9 +712,13 @@ module mcp_tb;
 
   // twelve reads open a row on four pseudo-channels at a time. Reads to another row of the bank arrive once tRAS
   // has passed, five cycles apart so that some are checked clear of the RD spacing, while most of the row hits
-  // still wait. None may have the bank precharged ahead of the hits. The bank is chosen half a refresh round away,
-  // so no refresh falls due on it meanwhile.
+  // still wait. None may have the bank precharged ahead of the hits, and the other row must follow soon after the
+  // last hit. The bank is chosen half a refresh round away, so no refresh falls due on it meanwhile.
   task automatic hits_before_conflict();
+    // once no request targets the open row, idle precharge closes it at once: tRTP, tRP and tRCD, three commands
+    // through the check pipeline, and up to a whole RD phase
+    localparam int CLOSE_LIMIT = mcp_device_model::T_RTP + mcp_device_model::T_RP + mcp_device_model::T_RCD + 32;
+
     for (int round = 0; round < 2; round++) begin
       mcp_axi_request hits[8][$];
       mcp_axi_request conflicts[8][$];
@@ -767,6 +771,9 @@ module mcp_tb;
         if (first_conflict < last_hit)
           fail($sformatf("pc %0d bank %0d: RD for row %0d in cycle %0d, ahead of a row hit to the open row in cycle %0d",
                          g, bank[g], row[g] + 1, first_conflict, last_hit));
+        if (first_conflict - last_hit > CLOSE_LIMIT)
+          fail($sformatf("pc %0d bank %0d: RD for row %0d in cycle %0d, %0d cycles after the last row hit left the row unused",
+                         g, bank[g], row[g] + 1, first_conflict, first_conflict - last_hit));
       end
     end
   endtask
