@@ -703,6 +703,7 @@ module mcp_tb;
     end
     drain(2000);
     hits_before_conflict();
+    read_behind_write();
     check_issue_counts();
     $display("write lines that end inside a field: %0d with a line behind, %0d with padding", device.chained_lines,
              device.padded_lines);
@@ -775,6 +776,68 @@ module mcp_tb;
           fail($sformatf("pc %0d bank %0d: RD for row %0d in cycle %0d, %0d cycles after the last row hit left the row unused",
                          g, bank[g], row[g] + 1, first_conflict, first_conflict - last_hit));
       end
+    end
+  endtask
+
+  // on every pseudo-channel, a write opens a row and waits for its line behind six writes to other rows of another
+  // bank, whose WRs come a row cycle apart and so rarely close the RD slot. Meanwhile eight reads of the write's line
+  // come in three cycles apart, one in every phase of the RD slot. The reads are taken well after the write, so
+  // the write is the older request to the line in the window. None may take its RD ahead of the write's WR, though
+  // the insert bypass offers each to the check at once.
+  task automatic read_behind_write();
+    localparam int WRITES_AHEAD = 6;
+    localparam int READS = 8;
+
+    for (int round = 0; round < 4; round++) begin
+      mcp_axi_request writes[8];
+      bit [27:0]      line[8];
+      int             reads_before[8];
+      int             writes_before[8];
+      int             sent[8];
+      bit [5:0]       ahead_bank;
+      int             waited;
+      int             left;
+
+      for (int g = 0; g < 8; g++) begin
+        ahead_bank = 6'($urandom);
+        for (int i = 0; i < WRITES_AHEAD; i++)
+          void'(driver.write(8'(112 + g), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), ahead_bank,
+                                                                                          14'($urandom), 5'($urandom))),
+                             mcp_axi_driver::random_line()));
+        line[g] = mcp_ref_model::line_at(3'(g), 6'(ahead_bank + 32), 14'($urandom), 5'($urandom));
+        reads_before[g] = device.rd_issued.exists(line[g]) ? device.rd_issued[line[g]] : 0;
+        writes_before[g] = device.wr_issued.exists(line[g]) ? device.wr_issued[line[g]] : 0;
+        writes[g] = driver.write(8'(120 + g), mcp_ref_model::address_of(line[g]), mcp_axi_driver::random_line());
+        sent[g] = 0;
+      end
+
+      waited = 0;
+      left = 8 * READS;
+      while (left > 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+        for (int g = 0; g < 8; g++) begin
+          int reads_now;
+          int writes_now;
+          if (sent[g] < READS && writes[g].accept_cycle >= 0 &&
+              cycle == writes[g].accept_cycle + 24 + round + 3 * sent[g]) begin
+            void'(driver.read(8'(128 + g), mcp_ref_model::address_of(line[g])));
+            sent[g]++;
+          end
+          reads_now = device.rd_issued.exists(line[g]) ? device.rd_issued[line[g]] : 0;
+          writes_now = device.wr_issued.exists(line[g]) ? device.wr_issued[line[g]] : 0;
+          if (reads_now > reads_before[g]) begin
+            if (writes_now == writes_before[g])
+              fail($sformatf("pc %0d line %h: RD in cycle %0d ahead of the WR of the older write to the line", g,
+                             line[g], device.column_cycle[line[g]]));
+            left -= reads_now - reads_before[g];
+            reads_before[g] = reads_now;
+          end
+        end
+      end
+      if (left > 0)
+        fail($sformatf("%0d reads behind a write to their line had no RD after %0d cycles", left, waited));
+      drain(2000);
     end
   endtask
 
