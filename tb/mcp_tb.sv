@@ -892,8 +892,27 @@ module mcp_tb;
     drain(2000);
   endtask
 
+  // on every pseudo-channel, 50 reads to one bank and one column, each in a row of its own, so that the window
+  // fills to its last entry with requests that share bank and column but no line. None may wait for another, since
+  // only requests to one line keep their order.
+  task automatic same_column_rows();
+    for (int g = 0; g < 8; g++) begin
+      bit [5:0]  bank;
+      bit [13:0] row;
+      bit [4:0]  col;
+      bank = 6'($urandom);
+      row = 14'($urandom);
+      col = 5'($urandom);
+      for (int i = 0; i < 50; i++)
+        void'(driver.read(8'(200 + 4 * g + i % 4), mcp_ref_model::address_of(mcp_ref_model::line_at(3'(g), bank,
+                                                                                                14'(row + i), col))));
+    end
+    drain(2000);
+  endtask
+
   task automatic run_backpressure();
     fill_pseudo_channels();
+    same_column_rows();
     hold_window_depth(20);
     fill_pool(64);
     gen_rate = 1000;
