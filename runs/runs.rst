@@ -50,6 +50,8 @@ r17     mcp_top      ECO (5_eco)      -52.2 ps    -5.25 ns    +0.2 ps     0     
 r17     mcp_top      ECO (5_eco)      -28.4 ps    -0.89 ns    +0.3 ps     0            0          68.7%
 r17     mcp_top      ECO (5_eco)      -15.4 ps    -1.78 ns    +2.4 ps     0            0          68.8%
 r18     mcp_top      bench, mutants   -           -           -           -            -          -
+r20     mcp_channel  bench, mutants   -           -           -           -            -          -
+r20     mcp_top      bench, mutants   -           -           -           -            -          -
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
