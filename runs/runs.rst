@@ -50,6 +50,12 @@ r17     mcp_top      ECO (5_eco)      -52.2 ps    -5.25 ns    +0.2 ps     0     
 r17     mcp_top      ECO (5_eco)      -28.4 ps    -0.89 ns    +0.3 ps     0            0          68.7%
 r17     mcp_top      ECO (5_eco)      -15.4 ps    -1.78 ns    +2.4 ps     0            0          68.8%
 r18     mcp_top      bench, mutants   -           -           -           -            -          -
+r17     mcp_channel  whole sign-off   +12.9 ps    0           +11.4 ps    -            0          69.7%
+r19     mcp_channel  placement        +38.5 ps    0           not timed   0            -          66.3%
+r19     mcp_channel  ECO (5_eco)      +4.5 ps     0           +10.7 ps    0            0          69.5%
+r19     mcp_channel  whole sign-off   +18.6 ps    0           +9.9 ps     -            0          69.5%
+r19     mcp_top      ECO (5_eco)      -35.5 ps    -12.88 ns   +0.6 ps     0            -          69.2%
+r19     mcp_top      ECO (5_eco)      -16.1 ps    -0.45 ns    -2.4 ps     0            0          68.4%
 r20     mcp_channel  bench, mutants   -           -           -           -            -          -
 r20     mcp_top      bench, mutants   -           -           -           -            -          -
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
@@ -80,4 +86,12 @@ with the receive registers on a branch of their own (two forms), with the
 delay ahead of the mux alone, with SLVT hold buffers, and the top that was
 kept. The top's rows before the last ran on R16's partition views at 6
 threads, and the SLVT row on the views of the second partition row.
+The last r17 row is the partition's whole sign-off run on commit 557d08f,
+which failed only on the mutant score, a stale open row for its IR drop,
+and the record.
+
+Rows r19 are the partition with its port buffers drawn to 30 um of their
+pins, at placement, after ECO and in its whole sign-off run; then the top
+with its scan port buffers drawn in as well (3 threads, not kept, its
+shift-mode hold at FF -12.8 ps) and the top that was kept.
 
