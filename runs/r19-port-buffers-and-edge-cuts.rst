@@ -154,3 +154,8 @@ the partition's second run was going, since the checkout's files were
 newer than the build. The synthesis came out equal byte for byte, the
 repeated stages gave the same figures, and the ECO stage, GDS and views
 that the runs read were not touched.
+
+Early sign-off of both levels' placed R19 layouts passed (5 checks each).
+The partition's second whole run, on commit cee0f48 with R20's bench, had
+passed 22 checks with none failed when it was stopped at the end of this
+work, in its mutant check and timing audits.

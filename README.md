@@ -91,8 +91,9 @@ mutant score open at 23 of 30 on the bench before R20; with R20's checks
 the mutant check alone (commit 3416a92) caught 26 of 30 and failed only on
 the open row that the score had then made stale. That row is now removed. A
 second whole run on commit cee0f48, which would judge every check with the
-new bench at once, had passed its first 20 checks when it was stopped at
-the end of this work, in its timing audits, so no SIGNOFF PASS stands yet.
+new bench at once, had passed 22 checks with none failed when it was
+stopped at the end of this work, in its mutant check and timing audits, so
+no SIGNOFF PASS stands yet.
 
 The top's R19 run (commit 3416a92) left out the four timing audits, which
 take over two hours a mode at the top. It passed 21 checks (DRC, routing,
