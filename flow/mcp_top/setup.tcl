@@ -83,6 +83,11 @@ set cts_gate_copies 0
 set route_hold_margin 0
 set hold_padding 0
 set eco_setup_margin 5
+# The last buffers of some chains stand far from their west-edge scan_out pins, and sign-off read up to
+# 325.8 ps of slew at two of them against 320 ps (R19), where the flow's own extraction read less. Port
+# buffers over this flow slew are upsized in the ECO stage.
+set port_buffer_slew_limit 280
+set port_buffer_upsize {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # routing
 set route_time_limit 1200
