@@ -6,18 +6,8 @@ set failures {}
 set_thread_count $::env(THREADS)
 file mkdir $::env(REPORT_DIR)
 
-# libraries of the corner
-# The memories have typical views only, which the mode's SDC derates.
-set corner_tag [dict get {slow SS fast FF} $corner]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {R L SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_$release
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libs.tcl]
+read_corner_libs $::env(PLATFORM_DIR) $corner
 
 # both levels from their final netlists, the partition as a module
 read_verilog $::env(PARTITION_NETLIST)

@@ -24,14 +24,14 @@ OWN_IR_PARTITION_SHIFT ?= $(OWN_SIGNOFF)/mcp_channel-shift/report.json
 OWN_MODES ?= func shift mbist
 OWN_CORNERS ?= slow fast
 
-.PHONY: own-checks own-flat-timing own-cell-shares own-ir-budget own-scan-shift
+.PHONY: own-checks own-flat-timing own-port-crpr own-cell-shares own-ir-budget own-scan-shift
 
 # every check runs, and the aggregate fails if one of them does
 OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
 	@failed=0; \
-	for check in own-flat-timing own-cell-shares own-ir-budget own-scan-shift; do \
+	for check in own-flat-timing own-port-crpr own-cell-shares own-ir-budget own-scan-shift; do \
 		$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || failed=1; \
 	done; \
 	exit $$failed
@@ -49,6 +49,27 @@ own-flat-timing:
 			status=$$?; \
 			grep -h '^flat ' $(OWN_DIR)/flat/flat_$${mode}_$${corner}.log || \
 				{ echo "flat $$mode $$corner: did not run, log in $(OWN_DIR)/flat/flat_$${mode}_$${corner}.log"; status=1; }; \
+			[ $$status -eq 0 ] || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+
+# the top's port slack with the clock trunk that a port's reference register shares with the port's own
+# register credited, which the sign-off command's timer leaves out; one session a mode and corner
+OWN_PARTITION_LIB ?= $(BUILD)/mcp_channel/mcp_channel_CORNER.lib
+
+own-port-crpr:
+	@mkdir -p $(OWN_DIR)/ports
+	@failed=0; \
+	for mode in $(OWN_MODES); do \
+		for corner in $(OWN_CORNERS); do \
+			CORNER=$$corner MODE=$$mode REPORT_DIR=$(OWN_DIR)/ports SDC_DIR=constraints/mcp_top THREADS=$(THREADS) \
+			PLATFORM_DIR=$(OWN_PLATFORM) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) \
+			PARTITION_LIB=$(OWN_PARTITION_LIB) \
+			$(PNR) scripts/port_crpr.tcl > $(OWN_DIR)/ports/ports_$${mode}_$${corner}.log 2>&1; \
+			status=$$?; \
+			grep -h '^ports ' $(OWN_DIR)/ports/ports_$${mode}_$${corner}.log || \
+				{ echo "ports $$mode $$corner: did not run, log in $(OWN_DIR)/ports/ports_$${mode}_$${corner}.log"; status=1; }; \
 			[ $$status -eq 0 ] || failed=1; \
 		done; \
 	done; \
