@@ -36,44 +36,35 @@ own-checks:
 	done; \
 	exit $$failed
 
-# flat setup and hold of the top with its four partitions, one session a mode and corner
-own-flat-timing:
-	@mkdir -p $(OWN_DIR)/flat
+# one session a mode and corner: $(1) names the folder, the logs and the summary lines, $(2) is the script,
+# $(3) the partition's files
+define own_timing
+	@mkdir -p $(OWN_DIR)/$(1)
 	@failed=0; \
 	for mode in $(OWN_MODES); do \
 		for corner in $(OWN_CORNERS); do \
-			CORNER=$$corner MODE=$$mode REPORT_DIR=$(OWN_DIR)/flat SDC_DIR=constraints/mcp_top THREADS=$(THREADS) \
-			PLATFORM_DIR=$(OWN_PLATFORM) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) \
-			PARTITION_NETLIST=$(OWN_PARTITION_NETLIST) PARTITION_SPEF=$(OWN_PARTITION_SPEF) \
-			$(PNR) scripts/flat_timing.tcl > $(OWN_DIR)/flat/flat_$${mode}_$${corner}.log 2>&1; \
+			CORNER=$$corner MODE=$$mode REPORT_DIR=$(OWN_DIR)/$(1) SDC_DIR=constraints/mcp_top THREADS=$(THREADS) \
+			PLATFORM_DIR=$(OWN_PLATFORM) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) $(3) \
+			$(PNR) $(2) > $(OWN_DIR)/$(1)/$(1)_$${mode}_$${corner}.log 2>&1; \
 			status=$$?; \
-			grep -h '^flat ' $(OWN_DIR)/flat/flat_$${mode}_$${corner}.log || \
-				{ echo "flat $$mode $$corner: did not run, log in $(OWN_DIR)/flat/flat_$${mode}_$${corner}.log"; status=1; }; \
+			grep -h '^$(1) ' $(OWN_DIR)/$(1)/$(1)_$${mode}_$${corner}.log || \
+				{ echo "$(1) $$mode $$corner: did not run, log in $(OWN_DIR)/$(1)/$(1)_$${mode}_$${corner}.log"; status=1; }; \
 			[ $$status -eq 0 ] || failed=1; \
 		done; \
 	done; \
 	exit $$failed
+endef
+
+# flat setup and hold of the top with its four partitions
+own-flat-timing:
+	$(call own_timing,flat,scripts/flat_timing.tcl,PARTITION_NETLIST=$(OWN_PARTITION_NETLIST) PARTITION_SPEF=$(OWN_PARTITION_SPEF))
 
 # the top's port slack with the clock trunk that a port's reference register shares with the port's own
-# register credited, which the sign-off command's timer leaves out; one session a mode and corner
+# register credited, which the sign-off command's timer leaves out
 OWN_PARTITION_LIB ?= $(BUILD)/mcp_channel/mcp_channel_CORNER.lib
 
 own-port-crpr:
-	@mkdir -p $(OWN_DIR)/ports
-	@failed=0; \
-	for mode in $(OWN_MODES); do \
-		for corner in $(OWN_CORNERS); do \
-			CORNER=$$corner MODE=$$mode REPORT_DIR=$(OWN_DIR)/ports SDC_DIR=constraints/mcp_top THREADS=$(THREADS) \
-			PLATFORM_DIR=$(OWN_PLATFORM) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) \
-			PARTITION_LIB=$(OWN_PARTITION_LIB) \
-			$(PNR) scripts/port_crpr.tcl > $(OWN_DIR)/ports/ports_$${mode}_$${corner}.log 2>&1; \
-			status=$$?; \
-			grep -h '^ports ' $(OWN_DIR)/ports/ports_$${mode}_$${corner}.log || \
-				{ echo "ports $$mode $$corner: did not run, log in $(OWN_DIR)/ports/ports_$${mode}_$${corner}.log"; status=1; }; \
-			[ $$status -eq 0 ] || failed=1; \
-		done; \
-	done; \
-	exit $$failed
+	$(call own_timing,ports,scripts/port_crpr.tcl,PARTITION_LIB=$(OWN_PARTITION_LIB))
 
 # SLVT and hold-buffer shares of each level's final netlist
 OWN_LEFS = $(foreach vt,R L SL,$(OWN_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
