@@ -15,6 +15,7 @@ def rail_drops(path):
     if check is None:
         raise ValueError(f"{path} has no ir check")
     drops = {}
+    rounding = {}
     for item in check.get("items", []):
         match = re.fullmatch(r"drop/(\S+)", item.get("name", ""))
         if not match:
@@ -25,10 +26,14 @@ def rail_drops(path):
         if not value:
             raise ValueError(f"{path}: cannot read the drop in {item['name']}: {item.get('text', '')!r}")
         drops[match.group(1)] = float(value.group(1))
+        # the text rounds the drop to the digits it prints
+        digits = len(value.group(1).partition(".")[2])
+        rounding[match.group(1)] = 0.5 * 10 ** -digits
     if not drops:
         raise ValueError(f"{path}: the ir check measured no rail")
     figure = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
-    if figure is None or abs(figure - max(drops.values())) > 1e-6:
+    worst = max(drops, key=drops.get)
+    if figure is None or abs(figure - drops[worst]) > rounding[worst] + 1e-9:
         raise ValueError(f"{path}: ir_drop_pct {figure} does not match its rails {drops}")
     return drops
 
