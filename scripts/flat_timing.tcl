@@ -51,6 +51,28 @@ set ::clock_tree_built 1
 read_sdc [file join $::env(SDC_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
 
+# port paths
+# The top's port budgets count from the mean clock arrival of the top's own registers, and sign-off and the
+# port check time them so. Flat, that mean takes in the partitions' registers as well: ring_clk's fell from
+# 668 to 411 ps at SS on R21, which failed hold at the top's ring station by 115 ps on the budget of the
+# ring inputs alone. The ports' delays are removed here, so that the verdict is on the paths between
+# registers and macros, across the levels and inside them; only delay limits from a port stay timed.
+foreach clock [all_clocks] {
+  foreach edge {{} -clock_fall} {
+    unset_input_delay -clock $clock {*}$edge [all_inputs]
+    unset_output_delay -clock $clock {*}$edge [all_outputs]
+  }
+}
+foreach delay {max min} {
+  foreach option {-from -to} ports [list [all_inputs] [all_outputs]] {
+    foreach end [find_timing_paths $option $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+      if {![$end is_path_delay]} {
+        error "a port path is still timed against a clock: [get_full_name [get_property $end endpoint]]"
+      }
+    }
+  }
+}
+
 # slack
 set stream [open $report w]
 puts $stream "flat timing of mcp_top with [llength $partitions] partitions, mode $mode, corner $corner"
