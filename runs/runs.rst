@@ -58,6 +58,9 @@ r19     mcp_top      ECO (5_eco)      -35.5 ps    -12.88 ns   +0.6 ps     0     
 r19     mcp_top      ECO (5_eco)      -16.1 ps    -0.45 ns    -2.4 ps     0            0          68.4%
 r20     mcp_channel  bench, mutants   -           -           -           -            -          -
 r20     mcp_top      bench, mutants   -           -           -           -            -          -
+r21     mcp_channel  whole sign-off   +18.6 ps    0           +9.9 ps     -            0          69.5%
+r21     mcp_top      ECO (5_eco)      -16.1 ps    -0.45 ns    -2.4 ps     0            0          68.4%
+r21     mcp_top      sign-off timing  -14.3 ps    -0.31 ns    -3.5 ps     -            0          68.4%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -95,3 +98,8 @@ pins, at placement, after ECO and in its whole sign-off run; then the top
 with its scan port buffers drawn in as well (3 threads, not kept, its
 shift-mode hold at FF -12.8 ps) and the top that was kept.
 
+Rows r21 are the partition's whole sign-off run on commit 5938469 (SIGNOFF
+PASS), the top's ECO stage with its scan output buffers upsized, and the
+top's sign-off run on commit 992f630 without its four timing audits, whose
+setup and hold misses at SS and FF are all at the d2d receive inputs, where
+the timer credits no reconvergence pessimism (runs/r21).
