@@ -123,8 +123,13 @@ mbist  -45.2 ps (120 ends)         +2.9 / +0.2 ps               82.7 and 84.4 ps
 The shift miss runs from the top's ring reset synchroniser (phase 0) to
 ``u_chan1``'s ring station (phase 1), a quarter period later. The worst 20
 mbist ends are the shadow register files' read address pins inside the
-partitions, which the partition's own sign-off meets at +19.0 ps in mbist
-mode; the cause of the difference is not found.
+partitions. From ``u_chan3``'s ``in_read[11]`` to its shadow file's
+``raddr_in[2]`` the flat arrival is 100 ps later in mbist mode than in func
+mode over the same cells (-45.2 against +55.4 ps, with the same required
+time), while the partition's own sign-off meets that path at +69.8 ps in
+both modes. The case values at the partition's ``mbist_en``, ``test_mode``
+and ``scan_en`` pins are the constants of each mode in the flat session; the
+cause of the difference is not found.
 
 Top sign-off
 ------------
