@@ -125,7 +125,8 @@ The shift miss runs from the top's ring reset synchroniser (phase 0) to
 mbist ends are the shadow register files' read address pins inside the
 partitions. From ``u_chan3``'s ``in_read[11]`` to its shadow file's
 ``raddr_in[2]`` the flat arrival is 100 ps later in mbist mode than in func
-mode over the same cells (-45.2 against +55.4 ps, with the same required
+mode, through another branch of gates (from ``_135703_`` on) that func
+mode's constants block (-45.2 against +55.4 ps, with the same required
 time), while the partition's own sign-off meets that path at +69.8 ps in
 both modes. The case values at the partition's ``mbist_en``, ``test_mode``
 and ``scan_en`` pins are the constants of each mode in the flat session; the
