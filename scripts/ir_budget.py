@@ -38,13 +38,42 @@ def rail_drops(path):
     return drops
 
 
+def block_power(config_path, block, report_path):
+    """The power that a configuration gives a hardened block, against the block's own run."""
+    import tomllib
+    with open(config_path, "rb") as stream:
+        config = tomllib.load(stream)
+    stated = config.get("power", {}).get("macro_mw", {}).get(block)
+    if stated is None:
+        raise ValueError(f"{config_path} gives {block} no power")
+    with open(report_path) as stream:
+        measured = json.load(stream).get("figures", {}).get("power_mw")
+    if measured is None:
+        raise ValueError(f"{report_path} has no power_mw")
+    # the configuration states the run's power to two decimals
+    return stated, measured, abs(stated - measured) <= 0.005 + 1e-9
+
+
 def main():
     parser = argparse.ArgumentParser(description="IR drop of the top and a partition added per rail")
     parser.add_argument("--mode", action="append", nargs=3, metavar=("NAME", "TOP", "PARTITION"), required=True,
                         help="a configuration with the report.json of each level")
+    parser.add_argument("--block-power", action="append", nargs=3, default=[],
+                        metavar=("CONFIG", "BLOCK", "REPORT"),
+                        help="a configuration that states a block's power, and the block's own run")
     arguments = parser.parse_args()
 
     failed = False
+    for config_path, block, report_path in arguments.block_power:
+        try:
+            stated, measured, ok = block_power(config_path, block, report_path)
+        except (OSError, ValueError, KeyError, TypeError, ImportError) as error:
+            print(f"block power: cannot run: {error}")
+            failed = True
+            continue
+        failed |= not ok
+        print(f"block power: {config_path} gives {block} {stated} mW, its run {report_path} measured "
+              f"{measured:.3f} mW  {'ok' if ok else 'FAIL, stale'}")
     print(f"{'mode':<7} {'rail':<5} {'top %':>7} {'partition %':>12} {'sum %':>7} {'x1.25 %':>8}  result")
     for mode, top_path, partition_path in arguments.mode:
         try:

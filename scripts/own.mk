@@ -78,10 +78,12 @@ own-cell-shares:
 		--block $(OWN_MACROS) mcp_channel || failed=1; \
 	exit $$failed
 
-# IR drop of both levels added per rail, at 1.25 times the measured power, in both modes
+# IR drop of both levels added per rail, at 1.25 times the measured power, in both modes, and the partition
+# power that the top's shift-mode configuration states against the partition's shift-mode run
 own-ir-budget:
 	@python3 scripts/ir_budget.py --mode func $(OWN_IR_TOP) $(OWN_IR_PARTITION) \
-		--mode shift $(OWN_IR_TOP_SHIFT) $(OWN_IR_PARTITION_SHIFT)
+		--mode shift $(OWN_IR_TOP_SHIFT) $(OWN_IR_PARTITION_SHIFT) \
+		--block-power signoff/mcp_top-shift.toml mcp_channel $(OWN_IR_PARTITION_SHIFT)
 
 # random pattern through all 40 chains on the final netlists, in the four-state simulator and in Verilator
 own-scan-shift:
