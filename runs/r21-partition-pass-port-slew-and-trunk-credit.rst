@@ -165,3 +165,14 @@ text to 1e-6; it now allows half a unit of the last printed digit, and
 still fails on a figure 0.001 off. It reads, at 1.25 times the summed drop
 of both levels, 2.295% (VDD) and 2.417% (VSS) in func mode and 1.078% and
 1.218% in shift mode, against 3%: met.
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of commit 323116d, with an empty HOME and its
+own build folder, passed in 35 minutes at 8 threads: the function checks
+of both levels, synthesis, both levels through routing and ECO, the layout
+and chain checks, early sign-off of both levels, no router violation, and
+the top's flow slack against its open row. Both levels' ECO-stage DEFs
+came out byte for byte equal to the R21 layout that sign-off read, the
+top's made at 8 threads against R21's 4.
