@@ -11,7 +11,7 @@ a fixed latency and leaves on AXI in order per ID. It is built in ASAP7 for
 channel partition `mcp_channel` placed four times (`u_chan0` to `u_chan3`),
 with 37 SRAM macros.
 
-![layout of mcp_top with its four partitions after ECO, R19](doc/layout.png)
+![placement of mcp_top with its four partitions and its five SRAM macros, R19 and R21](doc/layout.png)
 
 The design is **not signed off** as a whole. The partition `mcp_channel` is
 **SIGNOFF PASS** in a whole sign-off run (R21). The top is placed, routed,
@@ -20,8 +20,9 @@ its four timing audits, passes 23 checks with two open and none failed:
 slack at its die-to-die receive inputs, where the sign-off timer credits no
 clock reconvergence pessimism (a 'tool:' row, with an own check standing
 in), and its mutant score. The top's timing audits have no result yet. The
-picture shows R19's top, which R21 changes only in six scan output buffers'
-drive strength. The table gives every target against what was measured,
+picture shows the top at placement (`make picture`), where R21 and R19 are
+the same layout; R21 changes only six scan output buffers' drive strength,
+in the ECO stage. The table gives every target against what was measured,
 with the run record (in `runs/`).
 
 ## Targets
@@ -31,7 +32,10 @@ both levels' flow on commit 0c9e675 at 8 threads up to routing, the top's
 ECO stage on commit 9e09d9b, the partition's whole sign-off run on commit
 5938469 and the top's on commit 992f630 (without its timing audits). The
 own checks ran on the R21 layout on commits fa8f543 to fd9bbfc. Other rows
-name their run. Later commits change documents and records only.
+name their run. Later commits change documents, records and open items,
+and add a stale-power test to the IR budget check, which passes on R21.
+CI's run on a clean clone of commit 323116d passed in 35 minutes and gave
+both levels' ECO-stage layouts byte for byte equal to R21's.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
