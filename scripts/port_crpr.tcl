@@ -1,9 +1,9 @@
 # Port slack of the top with the clock path shared by the two ends credited, one mode and corner a session.
 #
-# A port's budget counts from a reference register's clock pin. The timer takes that register's clock
-# arrival as the port's launch (or capture) time with the derates of the other side, and credits no
-# reconvergence pessimism for the clock trunk that the reference register and the port's own register share
-# (its reports show 0.0000 there, and a register-to-register path on the same trunk gets 45 to 80 ps).
+# A port's budget counts from a reference register's clock pin. For an input the timer takes that register's
+# clock arrival as the launch time with the other side's derates, and credits no reconvergence pessimism for
+# the clock trunk that the reference register and the receiving register share (its reports show 0.0000
+# there, while register-to-register paths on the trunk get 45 to 84 ps and an output-port path 44 ps).
 # For each port's worst setup and hold path this script reads both clock paths from the timer's expanded
 # report, finds the last pin that they share, and adds the difference of its two arrivals to the slack,
 # as the timer does for two registers. Where the timer itself credited some, nothing is added.

@@ -31,7 +31,7 @@ Layout figures come from run R21: the RTL of commit 39ca37e (RTL freeze),
 both levels' flow on commit 0c9e675 at 8 threads up to routing, the top's
 ECO stage on commit 9e09d9b, the partition's whole sign-off run on commit
 5938469 and the top's on commit 992f630 (without its timing audits). The
-own checks ran on the R21 layout on commits fa8f543 to fd9bbfc. Other rows
+own checks ran on the R21 layout on commits fa8f543 to 8d402fa. Other rows
 name their run. Later commits change documents, records and open items,
 and add a stale-power test to the IR budget check, which passes on R21.
 CI's run on a clean clone of commit 323116d passed in 35 minutes and gave
@@ -96,8 +96,9 @@ them) and left slack and mutants open, with no check failed.
 The top's slack misses are all at the d2d receive inputs, and are a
 'tool:' row: their input delays count from a reference register, and the
 sign-off timer credits no clock reconvergence pessimism on such a path
-(its reports show 0.0000 there, and 44 ps on output-port paths of the same
-trunk), so the 5% derates on up to fifteen shared clock buffers count
+(its reports show 0.0000 there, and 45 to 84 ps on register-to-register
+paths; in the flow the same timer gives an output-port path of the trunk
+44 ps), so the 5% derates on up to fifteen shared clock buffers count
 twice. The own port check (`make own-port-crpr`, `scripts/port_crpr.tcl`)
 credits the shared trunk from the timer's expanded reports and reads every
 port met in every mode and corner on R21; it is not the sign-off command,
