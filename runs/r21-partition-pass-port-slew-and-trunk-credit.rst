@@ -57,8 +57,8 @@ at FF at once. The worst paths show why. An input delay counts from the
 clock arrival at a reference register (the one nearest the mean arrival),
 and the timer credits no clock reconvergence pessimism to such a path: its
 report shows 0.0000 on every input-port path, while register-to-register
-paths get 45 to 84 ps; in the flow, the same timer gives an output-port
-path of the trunk (``d2d_tx_flit[5]``) 44 ps. At
+paths get 45 to 84 ps; the flow's timer gives an output-port path of the
+same trunk (``d2d_tx_flit[5]``) 44 ps. At
 ``d2d_rx_flit[418]`` the reference register and the receiving register
 share the clock through fifteen buffers to ``clkbuf_6_0_0``, whose late
 arrival at SS is 546.5 ps and early 478.3 ps: 68.2 ps of the path's

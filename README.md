@@ -97,7 +97,7 @@ The top's slack misses are all at the d2d receive inputs, and are a
 'tool:' row: their input delays count from a reference register, and the
 sign-off timer credits no clock reconvergence pessimism on such a path
 (its reports show 0.0000 there, and 45 to 84 ps on register-to-register
-paths; in the flow the same timer gives an output-port path of the trunk
+paths; the flow's timer gives an output-port path of the same trunk
 44 ps), so the 5% derates on up to fifteen shared clock buffers count
 twice. The own port check (`make own-port-crpr`, `scripts/port_crpr.tcl`)
 credits the shared trunk from the timer's expanded reports and reads every
