@@ -61,6 +61,10 @@ r20     mcp_top      bench, mutants   -           -           -           -     
 r21     mcp_channel  whole sign-off   +18.6 ps    0           +9.9 ps     -            0          69.5%
 r21     mcp_top      ECO (5_eco)      -16.1 ps    -0.45 ns    -2.4 ps     0            0          68.4%
 r21     mcp_top      sign-off timing  -14.3 ps    -0.31 ns    -3.5 ps     -            0          68.4%
+r22     mcp_channel  ECO, trial       +4.5 ps     0           +10.9 ps    0            0          69.5%
+r22     mcp_top      ECO, trial       -28.7 ps    -4.74 ns    +1.2 ps     0            0          68.3%
+r22     mcp_channel  whole sign-off   +18.6 ps    0           +9.9 ps     -            0          69.5%
+r22     mcp_top      sign-off timing  -14.3 ps    -0.31 ns    -3.5 ps     -            0          68.4%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -103,3 +107,9 @@ PASS), the top's ECO stage with its scan output buffers upsized, and the
 top's sign-off run on commit 992f630 without its four timing audits, whose
 setup and hold misses at SS and FF are all at the d2d receive inputs, where
 the timer credits no reconvergence pessimism (runs/r21).
+
+Rows r22 are the trial in which the ECO stage timed mbist mode beside func
+and shift, at the partition and then at the top built on its views (not
+kept), then the partition's whole sign-off run and the top's run without
+its timing audits, both on the R21 layout rebuilt from commit f4fe0f9
+(runs/r22).
