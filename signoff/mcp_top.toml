@@ -1,7 +1,7 @@
 include = ["signoff/mcp_top.limits.toml", "signoff/mcp_top.power.toml"]
 design = "design.json"
-# the timing audit of func mode at the slow corner outran three hours at the default time-outs
-patience = 4
+# each timing audit at the slow corner needs about five hours at the top, and 240 minutes (patience 4) stopped them
+patience = 8
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
