@@ -56,14 +56,25 @@ and 1.218% in shift mode, against 3%). The top's shift-mode run read
 The audits ran as a run of their own (``--only
 clocks,sdc,constrained,exceptions``, 9 cores) from 00:47. Only the slow
 corner's sessions audit, one core a mode, and each goes over every one of
-the top's 2,378 ports twice. The first pass took about two hours a mode. At 04:49, 3 h 49 min into
-the run, the second pass had reached 1,576 (func), 1,480 (shift) and 1,575
-(mbist) ports, at 9 to 14 ports a minute through the d2d receive inputs,
-while the other runs of this record shared the machine. The run had no
-verdict when the session's work had to land, so none of the four checks
-was judged at the top. The early run (``make early``), which judges sdc,
-constrained and exceptions on the placed top with ideal clocks, passes at
-both levels (404 s at the top).
+the top's 2,378 ports twice. The first pass took about two hours a mode. The run stopped every audit
+session at its time-out, 240 minutes (patience 4), with the second pass at
+1,678 ports in func and mbist mode and 1,580 in shift mode, at 9 to 14
+ports a minute through the d2d receive inputs while the other runs of this
+record shared the machine::
+
+    ERROR exceptions   0 of 1 items passed, 14930 s
+            error run: openroad had not finished after 240 minutes
+            (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    SIGNOFF FAIL mcp_top (not signed off): 0 passed; failed: clocks, sdc,
+      constrained, exceptions
+
+The message names a patience of 3, while the configuration sets 4. None
+of the four checks was judged at the top. At the pace seen, an audit needs
+about five hours a mode, more than the time-out allows and about all that a
+session leaves beside the rebuild. The top's configuration now sets a
+patience of 8. The early run (``make early``), which
+judges sdc, constrained and exceptions on the placed top with ideal clocks,
+passes at both levels (404 s at the top).
 
 The partition's audits, on its 4,046 ports, took 69 minutes a mode.
 

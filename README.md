@@ -21,7 +21,8 @@ timing audits passes 23 checks with two open and none failed: slack at its
 die-to-die receive inputs, where the sign-off timer credits no clock
 reconvergence pessimism (a 'tool:' row, with an own check standing in), and
 its mutant score. The top's timing audits have no verdict: they need longer
-than a session keeps a run alive (a 'tool:' row, runs/r22). The picture
+than their time-out and than a session keeps a run alive (a 'tool:' row,
+runs/r22). The picture
 shows the top at placement (`make picture`), where R22, R21 and R19 are the
 same layout; R21 changes only six scan output buffers' drive strength, in
 the ECO stage. The table gives every target against what was measured, with
@@ -64,7 +65,7 @@ and open items only.
 | router violations | 0 | 0 at both levels in both routed stages; the sign-off routing check passes at both levels | R21, R22 | met |
 | equivalence, LVS | pass | pass at both levels | R21, R22 sign-off | met |
 | DRC | pass | pass at both levels | R21, R22 sign-off | met |
-| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes; the top's have no verdict: at R22 each mode's audit at SS took over two hours for the first of its two passes over the 2,378 ports, after 3 h 49 min, with 1,576 (func), 1,480 (shift) and 1,575 (mbist) of its ports done; the early run at every landing judges sdc, constrained and exceptions on the placed top | R21, R22 sign-off | open at the top (tool row) |
+| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes; the top's have no verdict: at R22 each mode's audit at SS took about two hours for the first of its two passes over the 2,378 ports, and the run stopped them at the 240-minute time-out with the second pass about 70% done; the early run at every landing judges sdc, constrained and exceptions on the placed top | R21, R22 sign-off | open at the top (tool row) |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -95,8 +96,9 @@ report, a review or a failing test, written in its commit.
 The top's R21 and R22 runs left out the four timing audits. Each passed 23
 checks (electrical, levels, DRC, routing, gate-level simulation, IR,
 equivalence and LVS among them) and left slack and mutants open, with no
-check failed. At R22 the audits ran beside them as a run of their own and
-gave no verdict before the session's end (runs/r22).
+check failed. At R22 the audits ran beside them as a run of their own, which stopped
+every audit session at its 240-minute time-out and so failed all four
+(runs/r22).
 
 The top's slack misses are all at the d2d receive inputs, and are a
 'tool:' row: their input delays count from a reference register, and the
