@@ -125,3 +125,11 @@ All of the trial's setup misses are at ``u_flit_unpack.rx_data``. It was
 not kept: a new partition means its whole sign-off run and the top's again,
 which did not fit this session beside the top's audits. It is the next
 layout change, together with the top's d2d window.
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a clean clone of commit 6944b98, with an empty HOME and its
+own build folder, passed in 39 minutes at 8 threads, beside the end of the
+top's audit run. Its ECO-stage DEFs of both levels are byte for byte equal
+to R22's.

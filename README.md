@@ -38,8 +38,10 @@ timing audits). R22: both levels rebuilt from commit f4fe0f9 at 8 threads,
 which gave R21's layout and flow figures exactly, the partition's whole
 sign-off run and the top's run without its audits on that commit, and the
 own checks on that layout; every sign-off and own-check figure equals
-R21's. Other rows name their run. Later commits change documents, records
-and open items only.
+R21's. Other rows name their run. Later commits change documents, records,
+open items and the top's sign-off patience only. CI's run on a clean clone
+of commit 6944b98 passed in 39 minutes and gave both levels' ECO-stage
+layouts byte for byte equal to R22's.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
