@@ -301,12 +301,12 @@ proc corner_names {} {
   return [lmap scene [sta::scenes] {$scene name}]
 }
 
-# hold buffers are the cells that hold repair named hold<N>
+# hold buffers are the cells that hold repair named hold<N>, and those of the ECO stage's mend
 proc hold_buffer_share {} {
   set cells [std_cells]
   set hold {}
   foreach inst $cells {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^hold(_mend_)?\d+$} [$inst getName]]} {
       lappend hold $inst
     }
   }

@@ -20,6 +20,139 @@ proc upsize_port_buffers {limit sizes} {
   }
 }
 
+# {buffers register-pin} from an input port through single-load buffers to the first other cell
+proc window_path {port} {
+  set cells {}
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      return [list $cells {}]
+    }
+    set cell [get_cells -of_objects $loads]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return [list $cells $loads]
+    }
+    lappend cells $cell
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+}
+
+proc window_buffers {ports} {
+  set cells {}
+  foreach port [get_ports $ports -filter "direction == input"] {
+    lappend cells {*}[lindex [window_path $port] 0]
+  }
+  return $cells
+}
+
+# Inputs whose budget leaves little of the cycle are held between setup at the slow corner and hold at the
+# fast one. A buffer that delays them for hold costs about twice its fast-corner delay at the slow corner in
+# RVT, and 1.7 times in SLVT. The buffers between such a port and its register become SLVT of the same
+# size, port buffers included, and hold repair then pads with SLVT buffers alone.
+proc swap_window_buffers {ports} {
+  set swapped 0
+  set cells [window_buffers $ports]
+  foreach cell $cells {
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+      continue
+    }
+    set instance [sta::sta_to_db_inst $cell]
+    set touched [$instance isDoNotTouch]
+    $instance setDoNotTouch 0
+    replace_cell $cell $faster
+    $instance setDoNotTouch $touched
+    incr swapped
+  }
+  puts "receive windows: $swapped of [llength $cells] buffers behind [llength [get_ports $ports -filter {direction == input}]] inputs made SLVT"
+}
+
+# Hold repair leaves some ends short, since it pads with whole buffers and judges setup on wires that it has
+# not yet routed. Each round takes every window end that misses a margin and, where the other check leaves
+# room, pads it with one more buffer, resizes one of its buffers to move its delay a few ps, or takes one
+# out. Other ends that still miss the hold margin get one buffer each where setup has room for it.
+proc first_of {cells master} {
+  foreach cell $cells {
+    if {[get_property $cell ref_name] eq $master && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      return $cell
+    }
+  }
+  return {}
+}
+
+proc pad_hold {pin master} {
+  set name hold_mend_[incr ::hold_mend_count]
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $name -net_name ${name}_net
+}
+
+set hold_mend_count 0
+
+proc mend_windows {ports setup_margin hold_margin rounds} {
+  set fast BUFx2_ASAP7_75t_SL
+  set slow BUFx4_ASAP7_75t_SL
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set padded 0
+    set resized 0
+    set removed 0
+    set short 0
+    foreach port [get_ports $ports -filter "direction == input"] {
+      lassign [window_path $port] cells end
+      if {$end eq ""} {
+        continue
+      }
+      set setup [get_property $end slack_max]
+      set hold [get_property $end slack_min]
+      if {$hold >= $hold_margin && $setup >= $setup_margin} {
+        continue
+      }
+      incr short
+      if {$hold < $hold_margin && $setup > $setup_margin + 25} {
+        pad_hold $end $fast
+        incr padded
+      } elseif {$hold < $hold_margin && $setup > $setup_margin + 8 && [set cell [first_of $cells $fast]] ne ""} {
+        replace_cell $cell $slow
+        incr resized
+      } elseif {$setup < $setup_margin && $hold > $hold_margin + 6 && [set cell [first_of $cells $slow]] ne ""} {
+        replace_cell $cell $fast
+        incr resized
+      } elseif {$setup < $setup_margin && $hold > $hold_margin + 8 && [set cell [first_of [lrange $cells 1 end] $fast]] ne ""} {
+        # with no name given the command takes out every buffer of the design
+        set name [get_full_name $cell]
+        remove_buffers [get_cells $name]
+        if {[get_cells -quiet $name] eq ""} {
+          incr removed
+        }
+      }
+    }
+    puts "receive windows, round $round: $short ends short of a margin, $padded padded, $resized resized, $removed unbuffered"
+    if {$padded + $resized + $removed == 0} {
+      break
+    }
+  }
+  foreach port [get_ports $ports -filter "direction == input"] {
+    set end [lindex [window_path $port] 1]
+    if {$end ne "" && ([get_property $end slack_max] < $setup_margin || [get_property $end slack_min] < $hold_margin)} {
+      puts [format "receive windows: %s left at setup %.1f ps, hold %.1f ps" [get_full_name $port] \
+        [get_property $end slack_max] [get_property $end slack_min]]
+    }
+  }
+}
+
+proc mend_hold {setup_margin hold_margin master} {
+  set padded {}
+  foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [[$path_end vertex] pin]
+    set name [get_full_name $pin]
+    if {$name in $padded || [get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $setup_margin + 25} {
+      continue
+    }
+    pad_hold $pin $master
+    lappend padded $name
+  }
+  puts "hold mend: [llength $padded] ends padded"
+}
+
 load_stage 4_route propagated {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 time_modes [file join $build_dir 4_route.spef] {slow fast}
@@ -33,9 +166,24 @@ repair_design
 if {[info exists port_buffer_slew_limit]} {
   upsize_port_buffers $port_buffer_slew_limit $port_buffer_upsize
 }
+if {[info exists window_ports]} {
+  swap_window_buffers $window_ports
+}
 run_hook before_setup_repair
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin {*}[tool_options repair_hold]
+if {[info exists window_ports]} {
+  set other_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+  set_dont_use $other_buffers
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $route_hold_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_hold]
+if {[info exists window_ports]} {
+  mend_windows $window_ports $window_setup_margin $eco_hold_margin 6
+  mend_hold $eco_setup_margin $eco_hold_margin BUFx2_ASAP7_75t_SL
+  unset_dont_use $other_buffers
+}
 detailed_placement
 global_route -end_incremental
 set drc_report [file join $report_dir 5_eco_drc.rpt]

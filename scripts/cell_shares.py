@@ -7,7 +7,7 @@ SLVT_LIMIT = 0.32
 HOLD_LIMIT = 0.07
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_BUFFER = re.compile(r"^hold(_mend_)?\d+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 

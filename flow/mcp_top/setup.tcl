@@ -82,6 +82,12 @@ set cts_gate_copies 0
 # adds thousands of buffers to ends that already meet hold, and the d2d_rx inputs leave no room for it at SS.
 set route_hold_margin 0
 set hold_padding 0
+# The d2d_rx buffers become SLVT in the ECO stage, which leaves room at SS for a hold margin there that
+# covers the sign-off extraction.
+set window_ports {d2d_rx*}
+set eco_hold_margin 3
+# routing took up to 5 ps of setup from the window ends that the mend left at 5 ps
+set window_setup_margin 10
 set eco_setup_margin 5
 # The last buffers of some chains stand far from their west-edge scan_out pins, and sign-off read up to
 # 325.8 ps of slew at two of them against 320 ps (R19), where the flow's own extraction read less. Port
