@@ -65,6 +65,12 @@ r22     mcp_channel  ECO, trial       +4.5 ps     0           +10.9 ps    0     
 r22     mcp_top      ECO, trial       -28.7 ps    -4.74 ns    +1.2 ps     0            0          68.3%
 r22     mcp_channel  whole sign-off   +18.6 ps    0           +9.9 ps     -            0          69.5%
 r22     mcp_top      sign-off timing  -14.3 ps    -0.31 ns    -3.5 ps     -            0          68.4%
+r23     mcp_top      ECO, trial       -2.6 ps     -9.0 ps     -7.8 ps     0            0          68.7%
+r23     mcp_top      ECO, trial       -2.6 ps     -6.2 ps     -0.3 ps     0            0          68.7%
+r23     mcp_top      ECO, trial       -1.3 ps     -2.0 ps     -0.3 ps     0            0          68.7%
+r23     mcp_top      ECO, trial       +1.1 ps     0           -0.3 ps     0            0          68.7%
+r23     mcp_top      ECO (5_eco)      +3.4 ps     0           +2.8 ps     0            0          68.7%
+r23     mcp_top      sign-off timing  +5.2 ps     0           +1.7 ps     -            0          68.7%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -113,3 +119,9 @@ and shift, at the partition and then at the top built on its views (not
 kept), then the partition's whole sign-off run and the top's run without
 its timing audits, both on the R21 layout rebuilt from commit f4fe0f9
 (runs/r22).
+
+Rows r23 are the top's ECO stage run again on R22's routed top, four
+trials and the kept one, in which the d2d receive paths take SLVT buffers
+and a mend, and then the top's sign-off run without its four timing audits
+on commit d14677a, which passes slack in every mode and corner. Their hold
+column is the worst of func and shift at FF (runs/r23).

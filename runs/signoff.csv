@@ -17,12 +17,12 @@ mcp_channel,timed_endpoints,118354
 mcp_channel,wire_length_um,1.30767e+06
 mcp_top,bench_issue_latency_cycles,10
 mcp_top,bench_lines_per_kcycle,996
-mcp_top,cell_area_um2,13807.6
+mcp_top,cell_area_um2,13909.9
 mcp_top,core_area_um2,193587
 mcp_top,die_area_um2,196042
-mcp_top,hold_slack_ns,-0.008039
+mcp_top,hold_slack_ns,0.001703
 mcp_top,period_ns,0.851
-mcp_top,power_mw,372.718
-mcp_top,setup_slack_ns,-0.014306
+mcp_top,power_mw,373.529
+mcp_top,setup_slack_ns,0.005194
 mcp_top,synth_cells,63374
-mcp_top,wire_length_um,1.33527e+06
+mcp_top,wire_length_um,1.34182e+06
