@@ -16,21 +16,18 @@ with 37 SRAM macros.
 The design is **not signed off** as a whole. The partition `mcp_channel` is
 **SIGNOFF PASS** in whole sign-off runs (R21, and R22 on the same layout
 rebuilt from the committed files). The top is placed, routed, repaired by
-ECO and streamed to GDS. Its R22 sign-off run of every check but the four
-timing audits passes 23 checks with two open and none failed: slack at its
-die-to-die receive inputs, where the sign-off timer credits no clock
-reconvergence pessimism (a 'tool:' row, with an own check standing in), and
-its mutant score. The top's timing audits have no verdict: they need longer
-than their time-out and than a session keeps a run alive (a 'tool:' row,
-runs/r22). The picture
-shows the top at placement (`make picture`), where R22, R21 and R19 are the
-same layout; R21 changes only six scan output buffers' drive strength, in
-the ECO stage. The table gives every target against what was measured, with
+ECO and streamed to GDS. Its R23 sign-off run of every check but the four
+timing audits passes 23 checks, slack in every mode and corner among them,
+and leaves one open: its mutant score. The top's timing audits have no
+verdict yet: at R22 they outlasted their time-out, and at R23 they were
+still running when this landed (a 'tool:' row, runs/r22, runs/r23). The
+picture shows the top at placement (`make picture`), where R23, R22, R21
+and R19 are the same layout; R21 and R23 change only the ECO stage. The table gives every target against what was measured, with
 the run record (in `runs/`).
 
 ## Targets
 
-Layout figures come from runs R21 and R22. R21: the RTL of commit 39ca37e
+Layout figures come from runs R21, R22 and R23. R21: the RTL of commit 39ca37e
 (RTL freeze), both levels' flow on commit 0c9e675 at 8 threads up to
 routing, the top's ECO stage on commit 9e09d9b, the partition's whole
 sign-off run on commit 5938469 and the top's on commit 992f630 (without its
@@ -38,36 +35,40 @@ timing audits). R22: both levels rebuilt from commit f4fe0f9 at 8 threads,
 which gave R21's layout and flow figures exactly, the partition's whole
 sign-off run and the top's run without its audits on that commit, and the
 own checks on that layout; every sign-off and own-check figure equals
-R21's. Other rows name their run. Later commits change documents, records,
-open items and the top's sign-off patience only. CI's run on a clean clone
-of commit 6944b98 passed in 39 minutes and gave both levels' ECO-stage
-layouts byte for byte equal to R22's.
+R21's. R23: the top's ECO stage of commit d14677a on R22's routed top at 8
+threads, which gives the d2d receive paths SLVT buffers and a mend, the
+top's sign-off run without its audits and the own checks on that layout;
+the partition's layout is R22's (its ECO stage on commit d14677a gave the
+same DEF byte for byte). Top figures are R23's where a row names it. Later
+commits change the CI slack check, documents, records and open items only.
+CI's run on a clean clone of commit 6944b98 passed in 39 minutes and gave
+both levels' ECO-stage layouts byte for byte equal to R22's.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, `bench_lines_per_kcycle` | at least 995 | 996 in the sign-off command's bench at both levels (default stream); 992 to 1009 over seeds 1 to 10 before the younger-ACT rule, and below 950 on seeds 15 and 18 of 100 | R21, R22 sign-off, review B2 | met on the default stream, weak (review B2) |
-| AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 | R21, R22 sign-off | met |
+| AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 | R22, R23 sign-off | met |
 | oldest request to its column command | at most 600 cycles | `starve` passes at the default seed, age rounds at most 304 cycles over seeds 1 to 10; its row-hit check fails with +seed=2 and 7 (641 and 713 cycles from the handshake) | R17, review B5 | met at the default seed, open for two seeds |
 | setup and hold, partition, every mode and corner | 0 ps | sign-off: setup +18.6 ps at SS, hold +27.8 ps at SS, +17.4 ps at TT, +9.9 ps at FF, every mode; flow after ECO +4.5 ps and +10.7 ps | R21, R22 sign-off, R19 flow | met |
-| setup and hold, top, every mode and corner | 0 ps | as the sign-off command times them: func and mbist setup -14.3 ps at SS (66 ends, -0.31 ns), hold -3.5 ps at FF (3 ends), shift hold -8.0 ps at FF (196 ends, -0.17 ns), all at the d2d receive inputs, where the timer credits no reconvergence pessimism; with the shared clock trunk credited (own port check) every port meets: setup +8.1 ps at SS, hold +12.8 ps (func) and +13.2 ps (shift) at FF; flow after ECO -16.1 ps setup at SS, -2.4 ps hold and -6.2 ps shift hold at FF | R21, R22 | open (tool row) |
-| slew and capacitance | Liberty limits | met at both levels; the top's six farthest scan output buffers are upsized in the ECO stage (two were 325.8 and 323.3 ps against 320 ps at R19) | R21, R22 sign-off | met |
-| flat setup and hold across the levels, between registers and macros | 0 ps | func: setup +24.0 ps at SS, hold +0.2 ps at FF; shift setup -10.4 ps at SS (1 end); mbist setup -45.2 ps at SS (120 ends, at the shadow register files' read address pins; the flow's timer counts gate inputs that carry one signal as switching together, which sign-off's timer does not, and the flow never repaired mbist paths; +24.0 ps without that model) | R21, R22, own check | open |
-| boundary registers across levels at FF | within 15 ps | 82.7 ps top to partition, 84.4 ps between partitions (func and mbist); 101.3 ps top to partition (shift) | R21, R22, own check | open |
-| SLVT share of cells | at most 32% | partition 11.42%, top 11.00% | R21, R22, own check | met |
-| hold buffers | under 7% of cell area | partition 4.51%, top 3.77% | R21, R22, own check | met |
-| static IR drop at the workload's power | 1.8% top, 0.6% partition | partition 0.584% on VDD, 0.319% on VSS; top 1.252% on VDD, 1.614% on VSS, worst at the partitions' supply terminals (the top's own cells at most 0.93%) | R21, R22 sign-off | met |
-| static IR drop in shift, random patterns | as above | partition 0.191% and 0.110%; top 0.671% and 0.865%, each partition at its shift-mode power of 42.1 mW | R21, R22 shift-mode runs | met |
-| IR drop at 1.25 x the drop per rail, both levels summed, both modes | at most 3% | func 2.295% (VDD) and 2.417% (VSS), shift 1.078% and 1.218% | R21, R22, own check | met |
+| setup and hold, top, every mode and corner | 0 ps | sign-off: setup +5.2 ps at SS (func and mbist; shift +199.3 ps), hold +6.1 ps at SS, +3.0 ps at TT, +1.7 ps at FF (shift; func +2.3 ps), the worst at the d2d receive inputs; flow after ECO +3.4 ps setup, +2.9 ps hold and +2.8 ps shift hold. At R22, before the ECO stage gave the d2d receive paths SLVT buffers: -14.3 ps setup, -3.5 ps hold, -8.0 ps shift hold | R23 | met |
+| slew and capacitance | Liberty limits | met at both levels; the top's six farthest scan output buffers are upsized in the ECO stage (two were 325.8 and 323.3 ps against 320 ps at R19) | R22, R23 sign-off | met |
+| flat setup and hold across the levels, between registers and macros | 0 ps | func: setup +24.0 ps at SS, hold +2.9 ps at FF; shift setup -10.4 ps at SS (1 end); mbist setup -45.2 ps at SS (120 ends, at the shadow register files' read address pins; the flow's timer counts gate inputs that carry one signal as switching together, which sign-off's timer does not, and the flow never repaired mbist paths; +24.0 ps without that model) | R23, own check | open |
+| boundary registers across levels at FF | within 15 ps | 82.9 ps top to partition, 84.5 ps between partitions (func and mbist); 101.3 ps top to partition (shift) | R23, own check | open |
+| SLVT share of cells | at most 32% | partition 11.42%, top 14.44% | R22, R23, own check | met |
+| hold buffers | under 7% of cell area | partition 4.51%, top 4.48% | R22, R23, own check | met |
+| static IR drop at the workload's power | 1.8% top, 0.6% partition | partition 0.584% on VDD, 0.319% on VSS; top 1.252% on VDD, 1.614% on VSS, worst at the partitions' supply terminals (at R21 the top's own cells read at most 0.93%) | R22, R23 sign-off | met |
+| static IR drop in shift, random patterns | as above | partition 0.191% and 0.110%; top 0.671% and 0.865%, each partition at its shift-mode power of 42.1 mW | R22, R23 shift-mode runs | met |
+| IR drop at 1.25 x the drop per rail, both levels summed, both modes | at most 3% | func 2.295% (VDD) and 2.417% (VSS), shift 1.078% and 1.218% | R22, R23, own check | met |
 | scan chain length | at most 2,500 flops | partition 2,418, top 2,431 | R19 layout | met |
-| scan shift through every chain | all 40 chains | 40 of 40, 4,878 shift cycles, in the four-state simulator and in Verilator, on the R21 netlists | R21, R22, own check | met |
-| MBIST on all 37 macros | passes | passes in RTL and in both levels' gate-level bench runs | R21, R22 sign-off | met |
-| gate-level simulation of the bench | every run from random starts | 24 of 24 at both levels | R21, R22 sign-off | met |
-| coverage of lines and branches | 90% each | partition 99.1% of lines and 98.5% of branches; passes at the top | R21, R22 sign-off | met |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 (86.7%), control 18 of 20; top 24 of 30 (80%), control 18 of 20, of whose six survivors three change no output | R21, R22 sign-off | met at the partition, open at the top |
-| router violations | 0 | 0 at both levels in both routed stages; the sign-off routing check passes at both levels | R21, R22 | met |
-| equivalence, LVS | pass | pass at both levels | R21, R22 sign-off | met |
-| DRC | pass | pass at both levels | R21, R22 sign-off | met |
-| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes; the top's have no verdict: at R22 each mode's audit at SS took about two hours for the first of its two passes over the 2,378 ports, and the run stopped them at the 240-minute time-out with the second pass about 70% done; the early run at every landing judges sdc, constrained and exceptions on the placed top | R21, R22 sign-off | open at the top (tool row) |
+| scan shift through every chain | all 40 chains | 40 of 40, 4,878 shift cycles, in the four-state simulator and in Verilator, on the R22 partition and R23 top netlists | R22, R23, own check | met |
+| MBIST on all 37 macros | passes | passes in RTL and in both levels' gate-level bench runs | R22, R23 sign-off | met |
+| gate-level simulation of the bench | every run from random starts | 24 of 24 at both levels | R22, R23 sign-off | met |
+| coverage of lines and branches | 90% each | partition 99.1% of lines and 98.5% of branches; passes at the top | R22, R23 sign-off | met |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 (86.7%), control 18 of 20; top 24 of 30 (80%), control 18 of 20, of whose six survivors three change no output | R22, R23 sign-off | met at the partition, open at the top |
+| router violations | 0 | 0 at both levels in both routed stages; the sign-off routing check passes at both levels | R22, R23 | met |
+| equivalence, LVS | pass | pass at both levels | R22, R23 sign-off | met |
+| DRC | pass | pass at both levels | R22, R23 sign-off | met |
+| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes; the top's have no verdict: at R22 each mode's audit at SS took about two hours for the first of its two passes over the 2,378 ports, and the run stopped them at the 240-minute time-out; at R23 they ran on the new layout, all three modes at once, and had not ended at this landing; the early run at every landing judges sdc, constrained and exceptions on the placed top | R22, R23 sign-off | open at the top (tool row) |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -95,34 +96,31 @@ assertions stopping while scan_en is high, answered the top's gate-level
 `shift` failure at R17. From here an RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 
-The top's R21 and R22 runs left out the four timing audits. Each passed 23
-checks (electrical, levels, DRC, routing, gate-level simulation, IR,
-equivalence and LVS among them) and left slack and mutants open, with no
-check failed. At R22 the audits ran beside them as a run of their own, which stopped
-every audit session at its 240-minute time-out and so failed all four
-(runs/r22).
+The top's R21, R22 and R23 runs left out the four timing audits. R23's,
+on commit d14677a, passed 23 checks (slack, electrical, levels, DRC,
+routing, gate-level simulation, IR, equivalence and LVS among them) and
+left the mutant score open, with no check failed. At R22 the audits ran as
+a run of their own, which stopped every audit session at its 240-minute
+time-out and so failed all four (runs/r22); at R23 they ran again on the
+new layout and had not ended when this landed.
 
-The top's slack misses are all at the d2d receive inputs, and are a
-'tool:' row: their input delays count from a reference register, and the
-sign-off timer credits no clock reconvergence pessimism on such a path
-(its reports show 0.0000 there, and 45 to 84 ps on register-to-register
-paths; the flow's timer gives an output-port path of the same trunk
-44 ps), so the 5% derates on up to fifteen shared clock buffers count
-twice. The own port check (`make own-port-crpr`, `scripts/port_crpr.tcl`)
-credits the shared trunk from the timer's expanded reports and reads every
-port met in every mode and corner on R21 and R22; it is not the sign-off
-command, and the top is not signed off on it. The row was tried again at
-R22 with the command's version 1.6d, whose reports still show 0.0000
-there.
+Up to R22 the top missed setup and hold at its d2d receive inputs by up to
+14.3 ps, because their input delays count from a reference register and
+the sign-off timer credits no clock reconvergence pessimism on such a path,
+so the derates on the shared clock trunk narrow each input's window
+between setup at SS and hold at FF. R23 closes the windows in the ECO
+stage: the buffers on these paths become SLVT, whose delay at SS is 1.7
+times that at FF against 2.0 in RVT, hold is padded with SLVT buffers, and
+a mend evens out each window (runs/r23). Sign-off now meets every port
+without the credit. The own port check (`make own-port-crpr`) still reads
+the ports both as timed and with the shared trunk credited.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
-- the top's d2d receive inputs as the sign-off command times them (the
-  tool row above), and the flow's own slack there;
 - the top's timing audits, which have no verdict (the 'tool:' row
-  `top_timing_audits`);
+  `top_timing_audits`), and a whole run of the top with them;
 - flat timing between the levels' registers: shift setup -10.4 ps and
-  mbist setup -45.2 ps at SS, and the 15 ps boundary skew (82.7 to
+  mbist setup -45.2 ps at SS, and the 15 ps boundary skew (82.9 to
   101.3 ps). The mbist miss is at the shadow register files' read address
   pins inside the partitions. The flow's timer, which the flat check uses,
   counts the inputs of a gate that carry one signal as switching together
@@ -143,7 +141,7 @@ Open, each with its figure in `signoff/pending` or the review table:
   fault-free memories only.
 
 `runs/signoff.csv` is written by the sign-off command's `--record` runs: the
-partition's rows come from its R21 whole run and the top's from its R21
+partition's rows come from its R21 whole run and the top's from its R23
 run; later runs compare their main figures with them.
 
 ## Using the repository
