@@ -502,6 +502,8 @@ Ring reset alone
    synchronizer and are reloaded after every core reset, so software must
    write both registers again after a ring reset and before the next core
    reset. ``ring_out_valid`` is low while ``ring_rst_n`` is low.
+   MBIST_STATUS is fetched again from the core-domain controller, which
+   keeps its state.
 
 Start-up sequence
 -----------------

@@ -1389,6 +1389,18 @@ module mcp_tb;
     drain(4000);
   endtask
 
+  task automatic reset_ring();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    ring_in_reset = 1;
+    ring_cycles(6);
+    ring.clear();
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_in_reset = 0;
+    ring_reset_edges = 0;
+  endtask
+
   task automatic run_ring_reset();
     longint start;
 
@@ -1407,15 +1419,7 @@ module mcp_tb;
     // reset the ring with a frame in flight
     ring.send(mcp_ring_driver::OP_READ, 3'd4, 8'h00, 16'h0);
     ring_cycles(3);
-    @(negedge ring_clk);
-    ring_rst_n = 0;
-    ring_in_reset = 1;
-    ring_cycles(6);
-    ring.clear();
-    @(negedge ring_clk);
-    ring_rst_n = 1;
-    ring_in_reset = 0;
-    ring_reset_edges = 0;
+    reset_ring();
 
     // the two-flop synchronizer releases the ring at the second edge, and the first byte is driven at that edge
     ring_cycles(1);
@@ -1468,6 +1472,17 @@ module mcp_tb;
       $display("station %0d MBIST_STATUS %h", s, status[s]);
       if (status[s] != 16'h0003)
         fail($sformatf("station %0d MBIST_STATUS %h, expected done and pass with no failing macro", s, status[s]));
+    end
+
+    // a ring reset alone leaves the controllers' result, which every station shows again
+    reset_ring();
+    ring_cycles(20);
+    for (int s = 0; s < 5; s++) begin
+      bit [15:0] value;
+      ring_access(mcp_ring_driver::OP_READ, 3'(s), 8'h04, 16'h0, value);
+      $display("station %0d MBIST_STATUS %h after a ring reset", s, value);
+      if (value != 16'h0003)
+        fail($sformatf("station %0d MBIST_STATUS %h after a ring reset alone, expected 0003", s, value));
     end
     ring_write(3'd0, 8'h03, 16'h0000);
     mbist_en = 0;
