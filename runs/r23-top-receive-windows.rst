@@ -134,6 +134,36 @@ shift and mbist audits waited, so it was stopped. The audits then ran on
 the new layout (commit d14677a) with 9 cores, all three modes at once from
 07:41 UTC, and had not ended when this record landed.
 
+MBIST_STATUS after a ring reset alone
+-------------------------------------
+
+The interface now states what R20 left open: MBIST_STATUS shows the
+core-domain controller, which a ring reset alone does not touch, so it
+reads the controller's state again within 20 ring cycles after a ring
+reset ends. That is what the RTL does, and no RTL changed. The mbist run
+now resets the ring after the passing MBIST run and reads all five
+stations again (0003 at each). All twelve bench runs pass. On a copy of the
+RTL with the status synchroniser's ``want`` reset to 0 in every partition
+(the survivor of the partition's control draw), the mbist run fails at
+stations 1 to 4 with 0000, while ring_reset and settings still pass.
+The partition's function checks on commit 60903e5 (``signoff run
+signoff/mcp_channel.toml --only design,bench,coverage,mutants``, 3 cores,
+19 minutes) pass: bench 16 of 16, lines 99.1% and branches 98.5%,
+mutants 27 of 30 (90%, R22: 26 of 30) and the control draw 18 of 20 with
+two more proved equivalent. The status synchroniser is no longer among the
+survivors; the control draw's two are the slot tracker's release link and
+the fixed sleep of the aged bank (runs/r20).
+
+CI rehearsal
+------------
+
+``.ci/run`` on a clean clone of commit 4b5da36, with an empty HOME, passed
+in 29.6 minutes at 8 threads. Both levels' ECO-stage DEFs are byte for byte
+equal to the ones signed off here, and the slack check reads +4.5 ps at
+the partition and +3.4 ps at the top with no open item. The bench change
+of commit 60903e5 came after it and was run by ``make bench`` and the
+partition's function checks above.
+
 Not run
 -------
 

@@ -71,6 +71,7 @@ r23     mcp_top      ECO, trial       -1.3 ps     -2.0 ps     -0.3 ps     0     
 r23     mcp_top      ECO, trial       +1.1 ps     0           -0.3 ps     0            0          68.7%
 r23     mcp_top      ECO (5_eco)      +3.4 ps     0           +2.8 ps     0            0          68.7%
 r23     mcp_top      sign-off timing  +5.2 ps     0           +1.7 ps     -            0          68.7%
+r23     mcp_channel  bench, mutants   -           -           -           -            -          -
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -123,5 +124,7 @@ its timing audits, both on the R21 layout rebuilt from commit f4fe0f9
 Rows r23 are the top's ECO stage run again on R22's routed top, four
 trials and the kept one, in which the d2d receive paths take SLVT buffers
 and a mend, and then the top's sign-off run without its four timing audits
-on commit d14677a, which passes slack in every mode and corner. Their hold
-column is the worst of func and shift at FF (runs/r23).
+on commit d14677a, which passes slack in every mode and corner, and the
+partition's function checks on the bench that reads MBIST_STATUS after a
+ring reset alone. Their hold column is the worst of func and shift at FF
+(runs/r23).

@@ -40,9 +40,12 @@ threads, which gives the d2d receive paths SLVT buffers and a mend, the
 top's sign-off run without its audits and the own checks on that layout;
 the partition's layout is R22's (its ECO stage on commit d14677a gave the
 same DEF byte for byte). Top figures are R23's where a row names it. Later
-commits change the CI slack check, documents, records and open items only.
-CI's run on a clean clone of commit 6944b98 passed in 39 minutes and gave
-both levels' ECO-stage layouts byte for byte equal to R22's.
+commits change the CI slack check, the interface and bench on what
+MBIST_STATUS reads after a ring reset alone (commit 60903e5, whose bench
+and the partition's function checks pass), records and open items. CI's run
+on a clean clone of commit 4b5da36 passed in 30 minutes and gave both
+levels' ECO-stage layouts byte for byte equal to the ones signed off at
+R23.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -64,7 +67,7 @@ both levels' ECO-stage layouts byte for byte equal to R22's.
 | MBIST on all 37 macros | passes | passes in RTL and in both levels' gate-level bench runs | R22, R23 sign-off | met |
 | gate-level simulation of the bench | every run from random starts | 24 of 24 at both levels | R22, R23 sign-off | met |
 | coverage of lines and branches | 90% each | partition 99.1% of lines and 98.5% of branches; passes at the top | R22, R23 sign-off | met |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 (86.7%), control 18 of 20; top 24 of 30 (80%), control 18 of 20, of whose six survivors three change no output | R22, R23 sign-off | met at the partition, open at the top |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 (90%, R23 on commit 60903e5; 26 at R22), control 18 of 20; top 24 of 30 (80%), control 18 of 20, of whose six survivors three change no output | R22, R23 sign-off | met at the partition, open at the top |
 | router violations | 0 | 0 at both levels in both routed stages; the sign-off routing check passes at both levels | R22, R23 | met |
 | equivalence, LVS | pass | pass at both levels | R22, R23 sign-off | met |
 | DRC | pass | pass at both levels | R22, R23 sign-off | met |
@@ -89,7 +92,8 @@ scan shift simulation through all 40 chains on the final netlists, and the
 IR budget of both levels in both modes. The partition `mcp_channel` is
 signed off: its whole sign-off runs on commit 5938469 (R21) and on commit
 f4fe0f9 (R22, the layout rebuilt from the committed files) are SIGNOFF
-PASS, with 27 checks passed (runs/r21, runs/r22).
+PASS, with 27 checks passed (runs/r21, runs/r22). The top meets setup and hold in
+every mode and corner as the sign-off command times them (R23).
 
 **RTL freeze** is declared at commit 39ca37e. That commit's change, the RTL
 assertions stopping while scan_en is high, answered the top's gate-level
@@ -133,9 +137,10 @@ Open, each with its figure in `signoff/pending` or the review table:
   (the age logic of window entries 2 to 47, which R20 shows unreachable,
   since the oldest live entry is always entry 0 or 1) and B5 for the
   row-hit check with two seeds;
-- the status synchroniser's reset value, which the specification leaves
-  open (runs/r20), and a control-draw survivor in the slot tracker that a
-  check catches for slot 0 only;
+- a control-draw survivor in the slot tracker that a check catches for
+  slot 0 only (the status synchroniser's, open at R22, is caught since the
+  interface states what MBIST_STATUS reads after a ring reset alone,
+  runs/r23);
 - the bench cannot plant a memory fault, since the sign-off command does
   not let a bench reach inside the design, so MBIST is checked on
   fault-free memories only.
