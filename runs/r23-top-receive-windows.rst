@@ -131,8 +131,19 @@ Timing audits
 The R22 audit run, started again at the start of this session on the
 R22 layout with 3 cores, audited func mode alone for an hour while the
 shift and mbist audits waited, so it was stopped. The audits then ran on
-the new layout (commit d14677a) with 9 cores, all three modes at once from
-07:41 UTC, and had not ended when this record landed.
+the new layout (commit d14677a) with 9 cores (``--only
+clocks,sdc,constrained,exceptions``, patience 8), all three modes at once
+from 07:41 UTC, and all four passed after 4 hours 17 minutes::
+
+    PASS  exceptions   3 of 3 items passed, 15421 s
+    PASS  clocks       21 of 21 items passed, 15422 s
+    PASS  constrained  26 of 26 items passed, 15423 s
+    PASS  sdc          30 of 30 items passed, 15426 s
+
+The func and mbist audits ended about 11:30 UTC and shift's about 12:00.
+The 'tool:' row ``top_timing_audits`` is closed. The audits and the other
+checks were two runs on one layout and commit, not one whole run, so the
+top has still no whole-run verdict, and its mutant score stays open.
 
 MBIST_STATUS after a ring reset alone
 -------------------------------------
@@ -169,5 +180,5 @@ Not run
 
 The partition was not signed off again, since its layout is byte for
 byte R22's. The top's whole run with its audits in one run has not been
-made. The flow's mbist timing in the ECO stage (R22's trial), the boundary
+made (about five hours at 9 cores). The flow's mbist timing in the ECO stage (R22's trial), the boundary
 skew and the flat shift and mbist misses are untouched.

@@ -18,9 +18,8 @@ The design is **not signed off** as a whole. The partition `mcp_channel` is
 rebuilt from the committed files). The top is placed, routed, repaired by
 ECO and streamed to GDS. Its R23 sign-off run of every check but the four
 timing audits passes 23 checks, slack in every mode and corner among them,
-and leaves one open: its mutant score. The top's timing audits have no
-verdict yet: at R22 they outlasted their time-out, and at R23 they were
-still running when this landed (a 'tool:' row, runs/r22, runs/r23). The
+and leaves one open: its mutant score. Its four timing audits, run on
+their own on the same layout and commit, pass (R23, runs/r23). The
 picture shows the top at placement (`make picture`), where R23, R22, R21
 and R19 are the same layout; R21 and R23 change only the ECO stage. The table gives every target against what was measured, with
 the run record (in `runs/`).
@@ -71,7 +70,7 @@ R23.
 | router violations | 0 | 0 at both levels in both routed stages; the sign-off routing check passes at both levels | R22, R23 | met |
 | equivalence, LVS | pass | pass at both levels | R22, R23 sign-off | met |
 | DRC | pass | pass at both levels | R22, R23 sign-off | met |
-| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes; the top's have no verdict: at R22 each mode's audit at SS took about two hours for the first of its two passes over the 2,378 ports, and the run stopped them at the 240-minute time-out; at R23 they ran on the new layout, all three modes at once, and had not ended at this landing; the early run at every landing judges sdc, constrained and exceptions on the placed top | R22, R23 sign-off | open at the top (tool row) |
+| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes (R22); the top's pass in a run of their own on commit d14677a, 4 hours 17 minutes at 9 cores (at R22 they stopped at a 240-minute time-out) | R23 sign-off | met, not in one whole run |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -121,8 +120,7 @@ the ports both as timed and with the shared trunk credited.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
-- the top's timing audits, which have no verdict (the 'tool:' row
-  `top_timing_audits`), and a whole run of the top with them;
+- a whole sign-off run of the top with its audits in the same run;
 - flat timing between the levels' registers: shift setup -10.4 ps and
   mbist setup -45.2 ps at SS, and the 15 ps boundary skew (82.9 to
   101.3 ps). The mbist miss is at the shadow register files' read address
