@@ -47,6 +47,11 @@ if {$loaded_unannotated} {
 }
 
 # constraints of the mode
+# The scan flops' Liberty gives D its setup and hold arcs under !SE and SI its arcs under SE, beside a
+# default arc for each pin that holds whatever SE is. Without the default arcs the timer checks only the
+# input that the mode's scan_en selects, so a path into D is not timed in shift mode, nor one into SI in
+# the others.
+set ::sta_cond_default_arcs_enabled 0
 set ::clock_tree_built 1
 read_sdc [file join $::env(SDC_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
@@ -96,7 +101,7 @@ foreach {side delay} {setup max hold min} {
 # skew across the boundaries
 # Each end reached through a partition pin is taken with its worst hold path, and the clock arrivals at its
 # two registers are compared where both registers are on one clock and on different levels. In shift mode
-# neighbouring partitions are on different phases, so only the top and u_chan0 share a clock there.
+# the paths across levels end at D pins, which scan_en deselects, so no pair is found there.
 proc level_of {pin} {
   global partitions
   set name [get_full_name $pin]
