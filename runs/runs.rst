@@ -72,6 +72,13 @@ r23     mcp_top      ECO, trial       +1.1 ps     0           -0.3 ps     0     
 r23     mcp_top      ECO (5_eco)      +3.4 ps     0           +2.8 ps     0            0          68.7%
 r23     mcp_top      sign-off timing  +5.2 ps     0           +1.7 ps     -            0          68.7%
 r23     mcp_channel  bench, mutants   -           -           -           -            -          -
+r24     mcp_channel  ECO, trial       +4.5 ps     0           +10.9 ps    0            0          69.5%
+r24     mcp_top      ECO, trial       -5.4 ps     -29.0 ps    -6.0 ps     0            0          68.5%
+r24     mcp_channel  ECO, trial       +14.3 ps    0           +10.9 ps    0            0          69.5%
+r24     mcp_top      ECO, trial       +1.7 ps     0           +3.2 ps     0            0          69.9%
+r24     mcp_channel  sign-off timing  +16.9 ps    0           +9.9 ps     -            0          69.5%
+r24     mcp_top      sign-off timing  +2.4 ps     0           +1.6 ps     -            0          69.9%
+r24     mcp_top      whole sign-off   +5.2 ps     0           +1.7 ps     -            0          68.7%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -128,3 +135,9 @@ on commit d14677a, which passes slack in every mode and corner, and the
 partition's function checks on the bench that reads MBIST_STATUS after a
 ring reset alone. Their hold column is the worst of func and shift at FF
 (runs/r23).
+
+Rows r24 are the trials in which the partition's ECO stage timed mbist
+mode, at SS and FF and then at SS only, each with the top built on its
+views, then the sign-off timing of both levels on the second trial's
+layouts (not kept), and the top's whole sign-off run on the R23 layout
+with its timing audits (runs/r24).

@@ -16,17 +16,19 @@ with 37 SRAM macros.
 The design is **not signed off** as a whole. The partition `mcp_channel` is
 **SIGNOFF PASS** in whole sign-off runs (R21, and R22 on the same layout
 rebuilt from the committed files). The top is placed, routed, repaired by
-ECO and streamed to GDS. Its R23 sign-off run of every check but the four
-timing audits passes 23 checks, slack in every mode and corner among them,
-and leaves one open: its mutant score. Its four timing audits, run on
-their own on the same layout and commit, pass (R23, runs/r23). The
+ECO and streamed to GDS. Its R24 whole sign-off run, on the R23 layout
+and commit be10e56, passed every check that ended, slack in every mode and
+corner among them, but one: its mutant score, which is on the pending
+list. Its own process was then killed for lack of memory, beside two other
+runs, so its audits were never judged; they pass in R23's run of their own
+on the same layout (runs/r23, runs/r24). The
 picture shows the top at placement (`make picture`), where R23, R22, R21
 and R19 are the same layout; R21 and R23 change only the ECO stage. The table gives every target against what was measured, with
 the run record (in `runs/`).
 
 ## Targets
 
-Layout figures come from runs R21, R22 and R23. R21: the RTL of commit 39ca37e
+Layout figures come from runs R21 to R24. R21: the RTL of commit 39ca37e
 (RTL freeze), both levels' flow on commit 0c9e675 at 8 threads up to
 routing, the top's ECO stage on commit 9e09d9b, the partition's whole
 sign-off run on commit 5938469 and the top's on commit 992f630 (without its
@@ -44,7 +46,11 @@ MBIST_STATUS reads after a ring reset alone (commit 60903e5, whose bench
 and the partition's function checks pass), records and open items. CI's run
 on a clean clone of commit 4b5da36 passed in 30 minutes and gave both
 levels' ECO-stage layouts byte for byte equal to the ones signed off at
-R23.
+R23. R24: the top's whole sign-off run on commit be10e56, on the R23 layout,
+and the own flat check of commit cd77238, which times each scan flop's
+input that scan_en selects, on that layout. A trial that timed mbist mode
+in the routed stages was committed and reverted (ba8ec61, 94d171f), so the
+flow and layouts at the head are R23's.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -52,10 +58,10 @@ R23.
 | AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 | R22, R23 sign-off | met |
 | oldest request to its column command | at most 600 cycles | `starve` passes at the default seed, age rounds at most 304 cycles over seeds 1 to 10; its row-hit check fails with +seed=2 and 7 (641 and 713 cycles from the handshake) | R17, review B5 | met at the default seed, open for two seeds |
 | setup and hold, partition, every mode and corner | 0 ps | sign-off: setup +18.6 ps at SS, hold +27.8 ps at SS, +17.4 ps at TT, +9.9 ps at FF, every mode; flow after ECO +4.5 ps and +10.7 ps | R21, R22 sign-off, R19 flow | met |
-| setup and hold, top, every mode and corner | 0 ps | sign-off: setup +5.2 ps at SS (func and mbist; shift +199.3 ps), hold +6.1 ps at SS, +3.0 ps at TT, +1.7 ps at FF (shift; func +2.3 ps), the worst at the d2d receive inputs; flow after ECO +3.4 ps setup, +2.9 ps hold and +2.8 ps shift hold. At R22, before the ECO stage gave the d2d receive paths SLVT buffers: -14.3 ps setup, -3.5 ps hold, -8.0 ps shift hold | R23 | met |
+| setup and hold, top, every mode and corner | 0 ps | sign-off (R23 and the R24 whole run): setup +5.2 ps at SS (func and mbist; shift +199.3 ps), hold +6.1 ps at SS, +3.0 ps at TT, +1.7 ps at FF (shift; func +2.3 ps), the worst at the d2d receive inputs; flow after ECO +3.4 ps setup, +2.9 ps hold and +2.8 ps shift hold. At R22, before the ECO stage gave the d2d receive paths SLVT buffers: -14.3 ps setup, -3.5 ps hold, -8.0 ps shift hold | R23, R24 | met |
 | slew and capacitance | Liberty limits | met at both levels; the top's six farthest scan output buffers are upsized in the ECO stage (two were 325.8 and 323.3 ps against 320 ps at R19) | R22, R23 sign-off | met |
-| flat setup and hold across the levels, between registers and macros | 0 ps | func: setup +24.0 ps at SS, hold +2.9 ps at FF; shift setup -10.4 ps at SS (1 end); mbist setup -45.2 ps at SS (120 ends, at the shadow register files' read address pins; the flow's timer counts gate inputs that carry one signal as switching together, which sign-off's timer does not, and the flow never repaired mbist paths; +24.0 ps without that model) | R23, own check | open |
-| boundary registers across levels at FF | within 15 ps | 82.9 ps top to partition, 84.5 ps between partitions (func and mbist); 101.3 ps top to partition (shift) | R23, own check | open |
+| flat setup and hold across the levels, between registers and macros | 0 ps | func: setup +24.0 ps at SS, hold +4.8 ps at FF; shift: setup +193.8 ps at SS, hold +2.9 ps at FF; mbist setup -45.2 ps at SS (120 ends, at the shadow register files' read address pins; the flow's timer counts gate inputs that carry one signal as switching together, which sign-off's timer does not, and the flow never repaired mbist paths; +24.0 ps without that model). Each scan flop is timed at the input that scan_en selects (R24); at R23 shift read -10.4 ps at a D pin that scan_en deselects | R24 own check, on the R23 layout | open |
+| boundary registers across levels at FF | within 15 ps | 82.9 ps top to partition, 84.5 ps between partitions (func and mbist, derates included; 45.3 and 48.1 ps without them); in shift mode no register pair crosses the levels. The 5% derates on the clock path that a pair does not share give about 35 ps alone | R24 own check, on the R23 layout | open |
 | SLVT share of cells | at most 32% | partition 11.42%, top 14.44% | R22, R23, own check | met |
 | hold buffers | under 7% of cell area | partition 4.51%, top 4.48% | R22, R23, own check | met |
 | static IR drop at the workload's power | 1.8% top, 0.6% partition | partition 0.584% on VDD, 0.319% on VSS; top 1.252% on VDD, 1.614% on VSS, worst at the partitions' supply terminals (at R21 the top's own cells read at most 0.93%) | R22, R23 sign-off | met |
@@ -66,7 +72,7 @@ R23.
 | MBIST on all 37 macros | passes | passes in RTL and in both levels' gate-level bench runs | R22, R23 sign-off | met |
 | gate-level simulation of the bench | every run from random starts | 24 of 24 at both levels | R22, R23 sign-off | met |
 | coverage of lines and branches | 90% each | partition 99.1% of lines and 98.5% of branches; passes at the top | R22, R23 sign-off | met |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 (90%, R23 on commit 60903e5; 26 at R22), control 18 of 20; top 24 of 30 (80%), control 18 of 20, of whose six survivors three change no output | R22, R23 sign-off | met at the partition, open at the top |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 (90%, R23 on commit 60903e5; 26 at R22), control 18 of 20; top 24 of 30 (80%), control 18 of 20, of whose six survivors three change no output | R22, R23, R24 sign-off | met at the partition, open at the top |
 | router violations | 0 | 0 at both levels in both routed stages; the sign-off routing check passes at both levels | R22, R23 | met |
 | equivalence, LVS | pass | pass at both levels | R22, R23 sign-off | met |
 | DRC | pass | pass at both levels | R22, R23 sign-off | met |
@@ -99,13 +105,13 @@ assertions stopping while scan_en is high, answered the top's gate-level
 `shift` failure at R17. From here an RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 
-The top's R21, R22 and R23 runs left out the four timing audits. R23's,
-on commit d14677a, passed 23 checks (slack, electrical, levels, DRC,
-routing, gate-level simulation, IR, equivalence and LVS among them) and
-left the mutant score open, with no check failed. At R22 the audits ran as
-a run of their own, which stopped every audit session at its 240-minute
-time-out and so failed all four (runs/r22); at R23 they ran again on the
-new layout and had not ended when this landed.
+The top's R21, R22 and R23 runs left out the four timing audits, which
+take over four hours at the top. At R22 they ran as a run of their own and
+stopped at a 240-minute time-out (runs/r22); at R23 they passed in a run
+of their own on the new layout. The R24 whole run, on the R23 layout and
+commit be10e56, ran them with every other check, which all ended within
+80 minutes and passed but the mutant score; the run's own process was then
+killed for lack of memory, so the audits were never judged (runs/r24).
 
 Up to R22 the top missed setup and hold at its d2d receive inputs by up to
 14.3 ps, because their input delays count from a reference register and
@@ -120,17 +126,22 @@ the ports both as timed and with the shared trunk credited.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
-- a whole sign-off run of the top with its audits in the same run;
-- flat timing between the levels' registers: shift setup -10.4 ps and
-  mbist setup -45.2 ps at SS, and the 15 ps boundary skew (82.9 to
-  101.3 ps). The mbist miss is at the shadow register files' read address
-  pins inside the partitions. The flow's timer, which the flat check uses,
-  counts the inputs of a gate that carry one signal as switching together
-  and misses that path in the partition alone too, while the sign-off
-  command's timer meets it at +67.9 ps. The flow's routed stages time func
-  and shift only, so no stage repaired it; a trial ECO stage that also
-  timed mbist met it at +4.5 ps, but its new views moved the top's d2d
-  window to -28.7 ps, and it was not kept (runs/r22);
+- a whole sign-off run of the top that ends with its audits in the same
+  run (R24's was killed for lack of memory before its audits were judged);
+- flat timing between the levels' registers: mbist setup -45.2 ps at SS,
+  and the 15 ps boundary skew (82.9 and 84.5 ps). The mbist miss is at the
+  shadow register files' read address pins inside the partitions. The
+  flow's timer, which the flat check uses, counts the inputs of a gate that
+  carry one signal as switching together and misses that path in the
+  partition alone too, while the sign-off command's timer meets it at
+  +67.9 ps. The flow's routed stages time func and shift only, so no stage
+  repaired it. At R24, with mbist timed at SS in the routed stages, the
+  partition met it at +14.3 ps and the top built on its views closed in
+  the flow; the flat check read mbist -0.5 ps (2 ends) on those layouts.
+  Their sign-off runs could not be completed in that session, so the change
+  was reverted and is the next layout change (runs/r24). Boundary skew is
+  bounded below by the derates: 5% on the roughly 350 ps of clock path that
+  a pair does not share is about 35 ps;
 - the top's mutant score; review B2 (throughput over random streams), B4
   (the age logic of window entries 2 to 47, which R20 shows unreachable,
   since the oldest live entry is always entry 0 or 1) and B5 for the
