@@ -78,7 +78,7 @@ r24     mcp_channel  ECO, trial       +14.3 ps    0           +10.9 ps    0     
 r24     mcp_top      ECO, trial       +1.7 ps     0           +3.2 ps     0            0          69.9%
 r24     mcp_channel  sign-off timing  +16.9 ps    0           +9.9 ps     -            0          69.5%
 r24     mcp_top      sign-off timing  +2.4 ps     0           +1.6 ps     -            0          69.9%
-r24     mcp_top      whole sign-off   +5.2 ps     0           +1.7 ps     -            0          68.7%
+r24     mcp_top      sign-off timing  +5.2 ps     0           +1.7 ps     -            0          68.7%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -139,5 +139,6 @@ ring reset alone. Their hold column is the worst of func and shift at FF
 Rows r24 are the trials in which the partition's ECO stage timed mbist
 mode, at SS and FF and then at SS only, each with the top built on its
 views, then the sign-off timing of both levels on the second trial's
-layouts (not kept), and the top's whole sign-off run on the R23 layout
-with its timing audits (runs/r24).
+layouts (not kept), and the top's whole sign-off run on the R23 layout,
+whose own process was killed for lack of memory before its timing audits
+were judged (runs/r24).
