@@ -1,7 +1,11 @@
 package mcp_pkg;
 
   // sizing
+`ifdef MCP_PCS_PER_CHANNEL
+  parameter int PCS_PER_CHANNEL = `MCP_PCS_PER_CHANNEL;
+`else
   parameter int PCS_PER_CHANNEL = 2;
+`endif
   localparam int CHANNELS = 4;
   localparam int PCS = 8;
 
