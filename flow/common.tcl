@@ -122,17 +122,22 @@ proc read_extraction {spef} {
   }
 }
 
-# Routed stages time the flow's constraints as mode func and the shift mode beside it, since the flow's
-# constraints hold test_mode at 0 and never see the shift paths into the ring registers or across the
-# phases. Constraints are read after the parasitics, and again after each extraction, because the mean
+# Routed stages time the flow's constraints as mode func and the shift and mbist modes beside it, since the
+# flow's constraints hold test_mode and mbist_en at 0 and never see the shift paths into the ring registers
+# or across the phases, nor the memory test paths. mbist is timed at the slow corner alone: with the fast
+# corner as well, the top built on the partition's views missed its d2d receive windows (R24), and the
+# hold paths of mbist mode are those of func mode but for the memory test engine's.
+# Constraints are read after the parasitics, and again after each extraction, because the mean
 # clock arrival that the port budgets count from moves with the wires.
 proc time_modes {spef corners} {
   set_mode func
   read_extraction $spef
-  set_mode shift
-  foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty [library_files $corner]
-    read_spef -corner shift_$corner $spef
+  foreach mode {shift mbist} {
+    set_mode $mode
+    foreach corner [expr {$mode eq "mbist" ? [lrange $corners 0 0] : $corners}] {
+      define_scene ${mode}_$corner -mode $mode -liberty [library_files $corner]
+      read_spef -corner ${mode}_$corner $spef
+    }
   }
   read_mode_constraints
 }
@@ -142,9 +147,11 @@ proc read_mode_constraints {} {
   set_mode func
   read_constraints
   set_propagated_clock [all_clocks]
-  set_mode shift
-  read_sdc -mode shift [file join constraints $level shift.sdc]
-  set_propagated_clock [all_clocks]
+  foreach mode {shift mbist} {
+    set_mode $mode
+    read_sdc -mode $mode [file join constraints $level $mode.sdc]
+    set_propagated_clock [all_clocks]
+  }
   set_mode func
 }
 

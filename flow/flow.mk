@@ -70,7 +70,7 @@ $(FLOW_BUILD)/%/4_route.odb: $(FLOW_BUILD)/%/3_cts.odb flow/route.tcl
 	$(call run_stage,$*,4_route,flow/route.tcl)
 
 # repair on the extracted routed design
-$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/4_route.odb flow/eco.tcl constraints/%/shift.sdc
+$(FLOW_BUILD)/%/5_eco.odb: $(FLOW_BUILD)/%/4_route.odb flow/eco.tcl constraints/%/shift.sdc constraints/%/mbist.sdc
 	$(call run_stage,$*,5_eco,flow/eco.tcl)
 
 $(FLOW_BUILD)/%/2_place.def: $(FLOW_BUILD)/%/2_place.odb ;
