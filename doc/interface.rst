@@ -54,7 +54,7 @@ Port              Dir   Width Description
 ``axi_awaddr``    in    40    byte address, bits [5:0] ignored
 ``axi_awlen``     in    8     must be 0, otherwise SLVERR
 ``axi_awsize``    in    3     must be 6, otherwise SLVERR
-``axi_awburst``   in    2     any value
+``axi_awburst``   in    2     must be 0 to 2, otherwise SLVERR
 ``axi_wvalid``    in    1     write data valid
 ``axi_wready``    out   1     write data accepted
 ``axi_wdata``     in    512   write line
@@ -70,7 +70,7 @@ Port              Dir   Width Description
 ``axi_araddr``    in    40    byte address, bits [5:0] ignored
 ``axi_arlen``     in    8     must be 0, otherwise SLVERR with ARLEN + 1 beats
 ``axi_arsize``    in    3     must be 6, otherwise SLVERR
-``axi_arburst``   in    2     any value
+``axi_arburst``   in    2     must be 0 to 2, otherwise SLVERR
 ``axi_rvalid``    out   1     read data valid
 ``axi_rready``    in    1     read data taken
 ``axi_rid``       out   8     ID of the read

@@ -180,9 +180,9 @@ pseudo-channel  ``line[2:0] ^ line[10:8]``   g, channel is ``g[2:1]``, p is ``g[
 At ``PCS_PER_CHANNEL`` = 1, g = {``line[2:1] ^ line[10:9]``, 0}, so only the
 even slots are used.
 
-A good read has ARLEN = 0 and ARSIZE = 6, with any burst type. A good write
-has AWLEN = 0, AWSIZE = 6 and all 64 strobes set. Every other request goes to
-the error responder.
+A good read has ARLEN = 0, ARSIZE = 6 and ARBURST 0 to 2. A good write has
+AWLEN = 0, AWSIZE = 6, AWBURST 0 to 2 and all 64 strobes set. Every other
+request goes to the error responder.
 
 Partition chains
 ----------------
