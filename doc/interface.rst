@@ -81,7 +81,9 @@ Port              Dir   Width Description
 
 DECERR is given for an address with bits [39:34] not zero. Every other fault
 gives SLVERR. While ``d2d_link_up`` is low, every new request is answered
-SLVERR. A write with a fault still takes its W beats up to WLAST.
+SLVERR, unless its address gives DECERR. A write with a fault still takes its
+W beats up to WLAST. A write is accepted in the cycle of the later of its AW
+and last W handshakes.
 
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while ``rst_n``
 is low and during the release of the core reset. With ``d2d_link_up`` high,
@@ -296,12 +298,13 @@ read and write to one line,       Order free. The read returns the whole old lin
 both outstanding                  a mix.
 two writes to one line,           Order free, unless they share an AXI ID, which keeps them in order. The
 both outstanding                  line ends as one of the two whole writes.
-requests to one line at one       They keep the order in which they entered the window. The top's order is the
-pseudo-channel                    order of acceptance at the AXI port, except that a request that parks in the
-                                  ID tracker may be passed by requests of other IDs.
+requests to one line at one       They keep the order in which they entered the window. The top keeps the order
+pseudo-channel                    of acceptance at the AXI port among the reads and among the writes, except that
+                                  a request that parks in the ID tracker may be passed by requests of other IDs.
+                                  A read and a write may enter the window in either order.
 AR and AW in one cycle            Order free, because reads and writes are tracked apart.
-requests to one bank, other       Served in the order the scheduler picks (row hits first). The oldest request
-lines                             issues its column command within 600 cycles of entering the window
+requests to one bank, other       Served in the order the scheduler picks (row hits first). A request issues its
+lines                             column command within 600 cycles of becoming the oldest request in its window
                                   (AGE_LIMIT of 256, one refresh of its bank and one row cycle).
 refresh and requests to one bank  The refresh goes first. While it is due, the bank takes no ACT, RD or WR for
                                   requests.
