@@ -36,7 +36,8 @@ Port                Dir   Width Description
 ``ring_in_data``    in    8     frame byte, with ``ring_in_valid``
 ``ring_in_valid``   in    1     a byte is present
 ``ring_out_data``   out   8     frame byte after the last station
-``ring_out_valid``  out   1     a byte is present, low during ring reset
+``ring_out_valid``  out   1     a byte is present, low in a ring reset
+                                from the first ``ring_clk`` edge after ``ring_rst_n`` falls
 =================== ===== ===== =============================================
 
 AXI4 slave
@@ -108,9 +109,9 @@ Port                Dir   Width Description
 The phase of the flit in the cycle that begins at the first ``clk`` edge
 where the top samples ``d2d_link_up`` = 1 is 0, and it counts on modulo 8
 through core resets. It restarts at 0 on every rise of ``d2d_link_up``.
-``d2d_tx_valid`` is low during a core reset and while the link is down, except
-for commands that were already in the flit registers when ``d2d_link_up``
-fell.
+``d2d_tx_valid`` is low during a core reset, from the first ``clk`` edge after
+``rst_n`` falls, and while the link is down, except for commands that were
+already in the flit registers when ``d2d_link_up`` fell.
 
 Partition ports
 ---------------
