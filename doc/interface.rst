@@ -253,23 +253,27 @@ Station Address  Name             Access Reset                      Meaning
 ======= ======== ================ ====== ========================== ======================================================
 all     0x00     STATION_ID       RO     top 0x4D00, channel        identifies the station
                                          0x4D10 + k
-channel 0x01     LINK_LATENCY     RW     24                         cycles from ``d2d_tx_flit`` to device arrival
+channel 0x01     LINK_LATENCY     RW     24                         cycles from ``d2d_tx_flit`` to device arrival,
+                                                                    0 to 255
 channel 0x02     RD_RETURN        RW     56                         cycles from a RD at ``d2d_tx_flit`` to its line at
                                                                     ``d2d_rx_flit``, 16 to 255
 all     0x03     MBIST_CTRL       RW     0                          bit 0 start: a run starts on 0 to 1 while
-                                                                    ``mbist_en`` = 1
+                                                                    ``mbist_en`` = 1, bits [15:1] reserved, read
+                                                                    value undefined
 all     0x04     MBIST_STATUS     RO     0                          bit 0 done, bit 1 pass, [15:8] fail flag per macro
                                                                     (top 5, channel 8)
 ======= ======== ================ ====== ========================== ======================================================
 
 Other addresses read as 0 and ignore writes. LINK_LATENCY and RD_RETURN must
 be written while ``d2d_link_up`` is low. Their core-domain copies follow each
-write through a handshake synchronizer and are reloaded after every core
+write through a handshake synchronizer, hold a written value 4 ring cycles
+after its frame leaves ``ring_out``, and are reloaded after every core
 reset. A ring reset alone returns the ring registers to their reset values
 and leaves the core copies as they were, so both registers must be written
 again before the next core reset.
 
-An MBIST run takes 8,964 core cycles in a partition and 12,804 in the top.
+An MBIST run takes 8,964 core cycles in a partition (4,484 at
+``PCS_PER_CHANNEL`` = 1) and 12,804 in the top.
 MBIST_STATUS done stays set until the next start or core reset. The register
 shows the core-domain MBIST controller, which a ring reset alone does not
 touch, so within 20 ring cycles after a ring reset ends it reads the
