@@ -88,7 +88,10 @@ ID tracker
    per direction and waits there, while requests of other IDs pass. Each
    destination returns in order per ID, so per-ID order holds across
    destinations. The count drops when the response is taken at the AXI port
-   (the last R beat, or B). An ID with 61 lines outstanding waits.
+   (the last R beat, or B). A request whose ID has 61 lines outstanding in
+   its direction (up to 63 when its requests come back to back) waits in a
+   park slot while one is free, and otherwise at the head of the top's queue
+   for its direction, where the requests behind it wait too.
 
 Error responder
    Answers bad requests, and all requests while the link is down, without
@@ -141,6 +144,7 @@ Refresh timer
    core reset returns the order to bank 0, and the first round after it runs
    at one refresh every tREFIpb / 2 (30 cycles), so that a bank whose turn was
    near when the reset came is still refreshed within the device's limit.
+   A link rise keeps the order.
 
 Write store
    One ``fakeram7_64x256`` holding 32 write lines, two words per line. Lines
@@ -252,7 +256,8 @@ Op   Name    Operand
 3    PRE     zero, bank in [19:14]
 4    PREA    zero, bank zero
 5    REFPB   zero, bank in [19:14]
-6    WBCLR   zero, clears the pseudo-channel's chiplet write buffer
+6    WBCLR   zero, clears the pseudo-channel's chiplet write buffer, which
+             fills again from entry 0 with a new line
 7    none    reserved
 ==== ======= ===========================================================
 
@@ -283,7 +288,8 @@ start-up sequence clears the buffer with WBCLR.
 
 Inbound, the flit at ``d2d_rx_flit`` on cycle c carries one line for the
 pseudo-channel equal to the rx phase of c, and ``d2d_rx_valid`` marks a line
-that is present. The rx phase uses the same cycle count as the tx phase. A RD
+that is present. Both are sampled at the ``clk`` edge that ends cycle c. The
+rx phase uses the same cycle count as the tx phase. A RD
 at tx cycle t returns its line at rx cycle t + RD_RETURN. A RD is issued only
 when (t + RD_RETURN) mod 8 = g, so returning data needs no tag: the slot
 tracker places it by its expected arrival.
@@ -314,7 +320,7 @@ than 2^15 cycles can look recent, which only delays its next command.
 
 The page policy is open page with idle precharge. A bank is precharged as soon
 as no request in the window targets its open row, so an uncontended request
-starts with an ACT.
+starts with an ACT. PRE is sent only to an open bank.
 
 Requests to one line keep their arrival order. Requests to different lines may
 be reordered, and the pick prefers, in this order:
@@ -465,7 +471,9 @@ Uncertainty is 26 ps for setup and 8 ps for hold on every clock, with 5% OCV.
 
 The modes are ``func``, ``shift`` and ``mbist``. Shift mode has ``scan_en`` = 1
 and ``test_mode`` = 1 by case analysis. ``mbist`` is ``func`` with
-``mbist_en`` = 1.
+``mbist_en`` = 1. While ``mbist_en`` is high no refresh is sent, and with
+``d2d_link_up`` high the AXI port takes no request. When ``mbist_en`` falls,
+every pseudo-channel runs its start-up sequence.
 
 In the top, a clock mux behind a wrapper drives the ``clk`` port of each
 partition: ``core_clk`` when ``test_mode`` is 0, and ``scan_clk[k]`` for
@@ -550,7 +558,8 @@ empty even if the link returns. A write whose WR has not yet reached the
 device is answered SLVERR, since the WR may have been lost with the link.
 When ``d2d_link_up`` rises, every pseudo-channel runs its start-up sequence.
 The block sends no refresh while the link is down, so the chiplet must keep
-its DRAM refreshed during that time.
+its DRAM refreshed during that time. After a link drop, the 7,680-cycle
+refresh bound counts from the rise of ``d2d_link_up``.
 
 A write response is released when the WR has reached the device and the link
 has stayed up: at least LINK_LATENCY + 2 x (2 + hop) cycles after the WR left
