@@ -36,7 +36,8 @@ Port                Dir   Width Description
 ``ring_in_data``    in    8     frame byte, with ``ring_in_valid``
 ``ring_in_valid``   in    1     a byte is present
 ``ring_out_data``   out   8     frame byte after the last station
-``ring_out_valid``  out   1     a byte is present, low during ring reset
+``ring_out_valid``  out   1     a byte is present, low in a ring reset
+                                from the first ``ring_clk`` edge after ``ring_rst_n`` falls
 =================== ===== ===== =============================================
 
 AXI4 slave
@@ -54,7 +55,7 @@ Port              Dir   Width Description
 ``axi_awaddr``    in    40    byte address, bits [5:0] ignored
 ``axi_awlen``     in    8     must be 0, otherwise SLVERR
 ``axi_awsize``    in    3     must be 6, otherwise SLVERR
-``axi_awburst``   in    2     any value
+``axi_awburst``   in    2     must be 0 to 2, otherwise SLVERR
 ``axi_wvalid``    in    1     write data valid
 ``axi_wready``    out   1     write data accepted
 ``axi_wdata``     in    512   write line
@@ -70,7 +71,7 @@ Port              Dir   Width Description
 ``axi_araddr``    in    40    byte address, bits [5:0] ignored
 ``axi_arlen``     in    8     must be 0, otherwise SLVERR with ARLEN + 1 beats
 ``axi_arsize``    in    3     must be 6, otherwise SLVERR
-``axi_arburst``   in    2     any value
+``axi_arburst``   in    2     must be 0 to 2, otherwise SLVERR
 ``axi_rvalid``    out   1     read data valid
 ``axi_rready``    in    1     read data taken
 ``axi_rid``       out   8     ID of the read
@@ -81,7 +82,9 @@ Port              Dir   Width Description
 
 DECERR is given for an address with bits [39:34] not zero. Every other fault
 gives SLVERR. While ``d2d_link_up`` is low, every new request is answered
-SLVERR. A write with a fault still takes its W beats up to WLAST.
+SLVERR, unless its address gives DECERR. A write with a fault still takes its
+W beats up to WLAST. A write is accepted in the cycle of the later of its AW
+and last W handshakes.
 
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while ``rst_n``
 is low and during the release of the core reset. With ``d2d_link_up`` high,
@@ -106,9 +109,9 @@ Port                Dir   Width Description
 The phase of the flit in the cycle that begins at the first ``clk`` edge
 where the top samples ``d2d_link_up`` = 1 is 0, and it counts on modulo 8
 through core resets. It restarts at 0 on every rise of ``d2d_link_up``.
-``d2d_tx_valid`` is low during a core reset and while the link is down, except
-for commands that were already in the flit registers when ``d2d_link_up``
-fell.
+``d2d_tx_valid`` is low during a core reset, from the first ``clk`` edge after
+``rst_n`` falls, and while the link is down, except for commands that were
+already in the flit registers when ``d2d_link_up`` fell.
 
 Partition ports
 ---------------
@@ -250,23 +253,27 @@ Station Address  Name             Access Reset                      Meaning
 ======= ======== ================ ====== ========================== ======================================================
 all     0x00     STATION_ID       RO     top 0x4D00, channel        identifies the station
                                          0x4D10 + k
-channel 0x01     LINK_LATENCY     RW     24                         cycles from ``d2d_tx_flit`` to device arrival
+channel 0x01     LINK_LATENCY     RW     24                         cycles from ``d2d_tx_flit`` to device arrival,
+                                                                    0 to 255
 channel 0x02     RD_RETURN        RW     56                         cycles from a RD at ``d2d_tx_flit`` to its line at
                                                                     ``d2d_rx_flit``, 16 to 255
 all     0x03     MBIST_CTRL       RW     0                          bit 0 start: a run starts on 0 to 1 while
-                                                                    ``mbist_en`` = 1
+                                                                    ``mbist_en`` = 1, bits [15:1] reserved, read
+                                                                    value undefined
 all     0x04     MBIST_STATUS     RO     0                          bit 0 done, bit 1 pass, [15:8] fail flag per macro
                                                                     (top 5, channel 8)
 ======= ======== ================ ====== ========================== ======================================================
 
 Other addresses read as 0 and ignore writes. LINK_LATENCY and RD_RETURN must
 be written while ``d2d_link_up`` is low. Their core-domain copies follow each
-write through a handshake synchronizer and are reloaded after every core
+write through a handshake synchronizer, hold a written value 4 ring cycles
+after its frame leaves ``ring_out``, and are reloaded after every core
 reset. A ring reset alone returns the ring registers to their reset values
 and leaves the core copies as they were, so both registers must be written
 again before the next core reset.
 
-An MBIST run takes 8,964 core cycles in a partition and 12,804 in the top.
+An MBIST run takes 8,964 core cycles in a partition (4,484 at
+``PCS_PER_CHANNEL`` = 1) and 12,804 in the top.
 MBIST_STATUS done stays set until the next start or core reset. The register
 shows the core-domain MBIST controller, which a ring reset alone does not
 touch, so within 20 ring cycles after a ring reset ends it reads the
@@ -296,12 +303,13 @@ read and write to one line,       Order free. The read returns the whole old lin
 both outstanding                  a mix.
 two writes to one line,           Order free, unless they share an AXI ID, which keeps them in order. The
 both outstanding                  line ends as one of the two whole writes.
-requests to one line at one       They keep the order in which they entered the window. The top's order is the
-pseudo-channel                    order of acceptance at the AXI port, except that a request that parks in the
-                                  ID tracker may be passed by requests of other IDs.
+requests to one line at one       They keep the order in which they entered the window. The top keeps the order
+pseudo-channel                    of acceptance at the AXI port among the reads and among the writes, except that
+                                  a request that parks in the ID tracker may be passed by requests of other IDs.
+                                  A read and a write may enter the window in either order.
 AR and AW in one cycle            Order free, because reads and writes are tracked apart.
-requests to one bank, other       Served in the order the scheduler picks (row hits first). The oldest request
-lines                             issues its column command within 600 cycles of entering the window
+requests to one bank, other       Served in the order the scheduler picks (row hits first). A request issues its
+lines                             column command within 600 cycles of becoming the oldest request in its window
                                   (AGE_LIMIT of 256, one refresh of its bank and one row cycle).
 refresh and requests to one bank  The refresh goes first. While it is due, the bank takes no ACT, RD or WR for
                                   requests.
