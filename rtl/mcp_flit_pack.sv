@@ -4,6 +4,7 @@ module mcp_flit_pack
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         link_up,
+  input  logic                         link_active,
   input  logic [SIDE_SLOTS*SLOT_W-1:0] up_cmd [2],
   input  logic [FIELD_W-1:0]           up_wfield [2],
   output logic [2:0]                   phase,
@@ -45,8 +46,10 @@ module mcp_flit_pack
   assign field_side = phase[2] ^ phase[1];
 
   // flit slot register
+  // both flit registers clear while the link state is low, so after a fall only the flit of the sampling edge
+  // leaves. the second one would otherwise open the new phase with an old command after a one-cycle drop.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_active) begin
       slot_cmd <= '0;
       slot_field <= '0;
     end else begin
@@ -63,7 +66,7 @@ module mcp_flit_pack
 
   // flit output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_active) begin
       d2d_tx_flit <= '0;
       d2d_tx_valid <= 1'b0;
     end else begin

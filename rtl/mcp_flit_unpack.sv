@@ -8,6 +8,7 @@ module mcp_flit_unpack
   input  logic              d2d_link_up,
   input  logic [2:0]        phase,
   output logic              link_up,
+  output logic              link_active,
   output logic              rflit_slot [2],
   output logic              rflit_valid [2],
   output logic [2:0]        rflit_g [2],
@@ -18,10 +19,27 @@ module mcp_flit_unpack
   logic              rx_valid;
   logic [2:0]        rx_g;
   logic              rx_slot [2];
+  logic [2:0]        down_count;
 
   // link state at the pin
   always_ff @(posedge clk) begin
     link_up <= d2d_link_up;
+  end
+
+  // link state of the block
+  // it falls with the pin but rises only after 8 cycles low. every partition then sees even a one-cycle drop,
+  // and the last command picked before a partition saw the drop reaches the packer while it still drops commands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_active <= 1'b0;
+      down_count <= '0;
+    end else begin
+      link_active <= d2d_link_up && (link_active || down_count == '1);
+      if (link_active)
+        down_count <= '0;
+      else if (down_count != '1)
+        down_count <= down_count + 3'd1;
+    end
   end
 
   // one inbound register at the pins feeds both chains and is the chain start of the

@@ -71,6 +71,7 @@ module mcp_top
 
   // link and phase
   logic                   link_up;
+  logic                   link_active;
   logic [2:0]             phase;
   logic [2:0]             phase_next;
   logic                   rflit_slot [2];
@@ -640,6 +641,7 @@ module mcp_top
     .clk          (top_clk),
     .rst_n        (unit_rst_n[4]),
     .link_up      (link_up),
+    .link_active  (link_active),
     .up_cmd       (end_cmd),
     .up_wfield    (end_wfield),
     .phase        (phase),
@@ -656,6 +658,7 @@ module mcp_top
     .d2d_link_up  (d2d_link_up),
     .phase        (phase),
     .link_up      (link_up),
+    .link_active  (link_active),
     .rflit_slot   (rflit_slot),
     .rflit_valid  (rflit_valid),
     .rflit_g      (rflit_g),
@@ -675,7 +678,7 @@ module mcp_top
       .load_wdata      (load_wdata[s]),
       .load_wdata_en   (load_wdata_en[s]),
       .phase_next      (phase_next),
-      .link_up         (link_up),
+      .link_up         (link_active),
       .rcredit         (rcredit[s]),
       .bcredit         (bcredit[s]),
       .chain_req_valid (up_req_valid[NEAR]),
