@@ -194,13 +194,20 @@ module mcp_chain_end
       req_credit <= '0;
       rd_credit <= '0;
       wr_credit <= '0;
-      pc_ready <= '0;
     end else begin
       req_credit <= up_req_credit;
       rd_credit <= up_rd_credit;
       wr_credit <= up_wr_credit;
-      pc_ready <= up_pc_ready;
     end
+  end
+
+  // ready is held low while the link state is low. the partitions' ready needs the chain both ways to fall,
+  // and a ready from before a short drop would otherwise open the port into the drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up)
+      pc_ready <= '0;
+    else
+      pc_ready <= up_pc_ready;
   end
 
 endmodule
