@@ -50,12 +50,14 @@ module mcp_flit_unpack
     rx_g <= phase;
   end
 
+  // inbound slots stop with the link state. after a short drop the new phase would otherwise bring a slot
+  // into the write-back of the line that arrived at the fall.
   for (genvar s = 0; s < 2; s++) begin : g_side
     always_ff @(posedge clk) begin
       if (!rst_n)
         rx_slot[s] <= 1'b0;
       else
-        rx_slot[s] <= link_up && phase[2] == 1'(s);
+        rx_slot[s] <= link_active && phase[2] == 1'(s);
     end
 
     assign rflit_slot[s] = rx_slot[s];
