@@ -158,7 +158,7 @@ Signal               Width Meaning
 ``rflit_g``          3     global pseudo-channel of the slot (the rx phase)
 ``rflit_data``       512   ``d2d_rx_flit`` of that cycle
 ``phase``            3     tx phase of the cycle in which the word left the top's chain start
-``link_up``          1     ``d2d_link_up`` as registered by the top
+``link_up``          1     registered ``d2d_link_up``, held low for at least 8 cycles after a fall
 ``rcredit``          2     R credit return, bit h for the partition at hop h
 ``bcredit``          2     B credit return, bit h for the partition at hop h
 ==================== ===== ==========================================================================

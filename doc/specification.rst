@@ -548,7 +548,9 @@ pseudo-channel. Queued requests are dropped with SLVERR one per cycle per
 pseudo-channel in arrival order, and the drain goes on until the window is
 empty even if the link returns. A write whose WR has not yet reached the
 device is answered SLVERR, since the WR may have been lost with the link.
-When ``d2d_link_up`` rises, every pseudo-channel runs its start-up sequence.
+When ``d2d_link_up`` rises, but no earlier than 8 cycles after it fell, every
+pseudo-channel runs its start-up sequence, so even a one-cycle drop reaches
+every partition.
 The block sends no refresh while the link is down, so the chiplet must keep
 its DRAM refreshed during that time.
 
