@@ -79,9 +79,10 @@ Port              Dir   Width Description
 ``axi_rlast``     out   1     last beat of the read
 ================= ===== ===== ==============================================================
 
-DECERR is given for an address with bits [39:34] not zero. Every other fault
-gives SLVERR. While ``d2d_link_up`` is low, every new request is answered
-SLVERR. A write with a fault still takes its W beats up to WLAST.
+DECERR is given for an address with bits [39:34] not zero, or bits [39:33]
+at ``PCS_PER_CHANNEL`` = 1. Every other fault gives SLVERR. While
+``d2d_link_up`` is low, every new request is answered SLVERR. A write with a
+fault still takes its W beats up to WLAST.
 
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while ``rst_n``
 is low and during the release of the core reset. With ``d2d_link_up`` high,

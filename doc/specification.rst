@@ -177,8 +177,10 @@ row             ``line[27:14]``              14 bits
 pseudo-channel  ``line[2:0] ^ line[10:8]``   g, channel is ``g[2:1]``, p is ``g[0]``
 =============== ============================ ==========================================
 
-At ``PCS_PER_CHANNEL`` = 1, g = {``line[2:1] ^ line[10:9]``, 0}, so only the
-even slots are used.
+At ``PCS_PER_CHANNEL`` = 1 the decoded range is 8 GiB, so address bits
+[39:33] must be zero, and every field moves down by one bit: column
+``line[6:2]``, bank ``line[12:7]``, row ``line[26:13]`` and
+g = {``line[1:0] ^ line[9:8]``, 0}. Only the even slots are used.
 
 A good read has ARLEN = 0 and ARSIZE = 6, with any burst type. A good write
 has AWLEN = 0, AWSIZE = 6 and all 64 strobes set. Every other request goes to

@@ -148,18 +148,26 @@ module mcp_axi_port
     logic                  format_ok;
 
     {id, upper, line, offset, len, size, burst} = pins;
-    in_range = upper == '0;
     format_ok = len == 8'd0 && size == 3'd6 && burst != 2'b11;
 
     result.len = len;
     result.line.id = id;
-    result.line.bank = line[13:8];
-    result.line.row = line[27:14];
-    result.line.col = line[7:3];
-    if (PCS_PER_CHANNEL == 2)
+
+    // with one pseudo-channel per partition every field moves down by the missing bit of g,
+    // and the decoded range halves to 8 GiB
+    if (PCS_PER_CHANNEL == 2) begin
+      in_range = upper == '0;
+      result.line.bank = line[13:8];
+      result.line.row = line[27:14];
+      result.line.col = line[7:3];
       result.line.g = line[2:0] ^ line[10:8];
-    else
-      result.line.g = {line[2:1] ^ line[10:9], 1'b0};
+    end else begin
+      in_range = upper == '0 && !line[27];
+      result.line.bank = line[12:7];
+      result.line.row = line[26:13];
+      result.line.col = line[6:2];
+      result.line.g = {line[1:0] ^ line[9:8], 1'b0};
+    end
     result.err = !(in_range && format_ok);
     result.decerr = !in_range;
     return result;
