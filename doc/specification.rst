@@ -100,8 +100,10 @@ Request-header queue and write-ingress buffer
    regions of 64 entries, one per channel, so a full channel never blocks
    another. In each region, 56 entries queue requests and 8 hold the data of
    parked writes. A request bypasses them when its region is empty and its
-   pseudo-channel has credit. The macros are single-port, so a backlogged
-   region costs two accesses per line.
+   pseudo-channel has credit. The macros are single-port. A queued read keeps
+   its header in the header queue or in the first ingress macro, whichever the
+   dispatch of that cycle leaves free, so one enqueue and one dispatch can
+   share a cycle unless a write takes both.
 
 Chain ends
    Registers at the west and east sides of the top region that start and end

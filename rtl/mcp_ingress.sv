@@ -67,8 +67,10 @@ module mcp_ingress
   logic [6:0]         count [CHANNELS];
   logic               entry_write [CHANNELS*64];
   logic               entry_p [CHANNELS*64];
+  logic               entry_in_line [CHANNELS*64];
   logic               head_write [CHANNELS];
   logic               head_p [CHANNELS];
+  logic               head_in_line [CHANNELS];
   logic               meta_pending;
   logic               meta_queue;
   logic [7:0]         meta_addr;
@@ -76,7 +78,9 @@ module mcp_ingress
   req_t               meta_req;
   logic               meta_data_clk;
   logic [DATA_W-1:0]  meta_data;
-  logic [7:0]         macro_addr;
+  logic               meta_to_line;
+  logic [7:0]         header_addr;
+  logic [7:0]         line_addr;
 
   // credits per pseudo-channel
   logic [5:0]         window_credits [PCS];
@@ -91,11 +95,16 @@ module mcp_ingress
   logic               candidate;
   logic [1:0]         candidate_chan;
   logic               candidate_write;
+  logic               candidate_in_line;
+  logic               candidate_need_header;
+  logic               candidate_need_line;
   logic [2:0]         candidate_g;
   logic               pending_write;
   logic               dispatch_go;
   logic               pending;
   logic               pending_side;
+  logic               pending_in_line;
+  logic               dispatch_blocked;
   // verilator lint_off UNUSEDSIGNAL
   req_t               pending_req;
   // verilator lint_on UNUSEDSIGNAL
@@ -130,10 +139,11 @@ module mcp_ingress
   logic [2:0]         last_write_g [2];
   logic               wr_spaced;
 
-  // macro port
-  logic [2:0]         port_request;
-  logic [2:0]         port_grant;
-  logic [1:0]         port_turn;
+  // enqueue
+  logic               enqueue_hold;
+  logic               rd_enqueue;
+  logic               wr_enqueue;
+  logic               enqueue_turn;
   logic               queue_write;
   req_t               queue_req;
   logic [1:0]         queue_chan;
@@ -158,16 +168,6 @@ module mcp_ingress
     return ready && window != 6'd0 && (write ? store != 6'd0 : slots != 7'd0);
   endfunction
 
-  function automatic logic [2:0] pick3(input logic [2:0] request, input logic [1:0] turn);
-    logic [2:0] grant;
-    grant = 3'b000;
-    for (int k = 2; k >= 0; k--) begin
-      if (request[(32'(turn) + k) % 3])
-        grant = 3'(1 << ((32'(turn) + k) % 3));
-    end
-    return grant;
-  endfunction
-
   assign rd_head = req_t'(rd_req);
   assign wr_head = req_t'(wr_req);
 
@@ -185,6 +185,7 @@ module mcp_ingress
       hit = meta_pending && meta_queue && meta_addr == addr;
       head_write[c] = hit ? meta_write : entry_write[addr];
       head_p[c] = hit ? meta_req.g[0] : entry_p[addr];
+      head_in_line[c] = hit ? meta_to_line : entry_in_line[addr];
       g = {c[1:0], head_p[c]};
       dispatch_request[c] = count[c] != 7'd0 && !mbist_en &&
                             !(dispatch_go && candidate_chan == 2'(c)) &&
@@ -217,6 +218,7 @@ module mcp_ingress
   always_ff @(posedge clk) begin
     candidate_chan <= next_chan;
     candidate_write <= head_write[next_chan];
+    candidate_in_line <= head_in_line[next_chan];
     candidate_g <= {next_chan, head_p[next_chan]};
   end
 
@@ -282,24 +284,35 @@ module mcp_ingress
   assign rd_bypass_go = rd_bypass_win && rd_id_ok;
   assign wr_bypass_go = wr_bypass_win && wr_id_ok;
 
-  // macro port for dispatch, read enqueue and write enqueue
-  // a parked write's read-back goes first, and a write that parks takes the cycle of the
-  // deferred macro write, so it waits for a cycle without an enqueue.
+  // dispatch and enqueue
+  // a queued read keeps its header in the header queue or in the first ingress macro,
+  // whichever the dispatch of the same cycle leaves free, so a read enqueue and a dispatch
+  // can share a cycle. a queued write takes both macros, and a dispatch waits while the
+  // deferred macro write holds a macro it needs. a parked write's read-back goes first, and
+  // a write that parks takes the cycle of the deferred macro write, so it waits for a cycle
+  // without an enqueue.
   assign park_reload_go = park_reload_req && !meta_pending && !mbist_en;
   assign park_save_allow = !queue_write && !mbist_en;
   assign park_reload_data = line_rdata;
 
-  assign port_request = {wr_want_queue, rd_want_queue, candidate && !meta_pending} & {3{!park_reload_go}};
-  assign port_grant = pick3(port_request, port_turn);
-  assign dispatch_go = port_grant[0];
-  assign rd_queue_go = port_grant[1] && rd_id_ok;
-  assign wr_queue_go = port_grant[2] && wr_id_ok;
+  assign candidate_need_header = candidate_write || !candidate_in_line;
+  assign candidate_need_line = candidate_write || candidate_in_line;
+  assign meta_to_line = !meta_write && candidate && !candidate_write && !candidate_in_line;
+  assign dispatch_go = candidate && !park_reload_go && !(meta_pending && (meta_write || candidate_write));
+
+  // one enqueue per cycle, reads and writes in turn. a blocked dispatch holds back the
+  // enqueues for a cycle so that a stream of writes cannot keep it out.
+  assign enqueue_hold = park_reload_go || dispatch_blocked;
+  assign rd_enqueue = rd_want_queue && !enqueue_hold && !(wr_want_queue && enqueue_turn);
+  assign wr_enqueue = wr_want_queue && !enqueue_hold && !(rd_want_queue && !enqueue_turn);
+  assign rd_queue_go = rd_enqueue && rd_id_ok;
+  assign wr_queue_go = wr_enqueue && wr_id_ok;
   assign queue_write = rd_queue_go || wr_queue_go;
-  assign queue_req = port_grant[1] ? rd_head : wr_head;
+  assign queue_req = rd_enqueue ? rd_head : wr_head;
   assign queue_chan = queue_req.g[2:1];
   assign rd_queue_addr = {rd_chan, tail_ptr[rd_chan]};
   assign wr_queue_addr = {wr_chan, tail_ptr[wr_chan]};
-  assign queue_addr = port_grant[1] ? rd_queue_addr : wr_queue_addr;
+  assign queue_addr = rd_enqueue ? rd_queue_addr : wr_queue_addr;
 
   // pops, id tracker and error responder
   assign rd_pop = rd_bypass_go || rd_queue_go || rd_err_go;
@@ -325,17 +338,17 @@ module mcp_ingress
   end
 
   // header queue and write-ingress buffer
-  // an enqueue writes the macros one cycle later from registers, and a dispatch read waits
-  // for a cycle without such a write.
-  assign macro_addr = meta_pending ? meta_addr :
-                      park_reload_go ? park_addr(park_reload_slot) : {candidate_chan, head_ptr[candidate_chan]};
+  // an enqueue writes the macros one cycle later from registers
+  assign header_addr = meta_pending && !meta_to_line ? meta_addr : {candidate_chan, head_ptr[candidate_chan]};
+  assign line_addr = meta_pending && (meta_write || meta_to_line) ? meta_addr :
+                     park_reload_go ? park_addr(park_reload_slot) : {candidate_chan, head_ptr[candidate_chan]};
 
   mcp_sram_256x64 u_header (
     .clk       (clk),
     .scan_en   (scan_en),
-    .ce        (meta_pending || dispatch_go),
-    .we        (meta_pending),
-    .addr      (macro_addr),
+    .ce        ((meta_pending && !meta_to_line) || (dispatch_go && candidate_need_header)),
+    .we        (meta_pending && !meta_to_line),
+    .addr      (header_addr),
     .wdata     (64'(meta_req)),
     .rdata     (header_rdata),
     .bist_sel  (bist_sel[0]),
@@ -347,13 +360,29 @@ module mcp_ingress
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_line
+    logic         line_ce;
+    logic         line_we;
+    logic [127:0] line_wdata;
+
+    // only the first macro holds read headers
+    if (m == 0) begin : g_header
+      assign line_ce = (meta_pending && (meta_write || meta_to_line)) || (dispatch_go && candidate_need_line) ||
+                       park_reload_go;
+      assign line_we = meta_pending && (meta_write || meta_to_line);
+      assign line_wdata = meta_to_line ? 128'(meta_req) : meta_data[127:0];
+    end else begin : g_data
+      assign line_ce = (meta_pending && meta_write) || (dispatch_go && candidate_write) || park_reload_go;
+      assign line_we = meta_pending && meta_write;
+      assign line_wdata = meta_data[128*m +: 128];
+    end
+
     mcp_sram_256x128 u_line (
       .clk       (clk),
       .scan_en   (scan_en),
-      .ce        ((meta_pending && meta_write) || (dispatch_go && candidate_write) || park_reload_go),
-      .we        (meta_pending),
-      .addr      (macro_addr),
-      .wdata     (meta_data[128*m +: 128]),
+      .ce        (line_ce),
+      .we        (line_we),
+      .addr      (line_addr),
+      .wdata     (line_wdata),
       .rdata     (line_rdata[128*m +: 128]),
       .bist_sel  (bist_sel[1+m]),
       .bist_we   (bist_we),
@@ -386,12 +415,13 @@ module mcp_ingress
     if (meta_queue) begin
       entry_write[meta_addr] <= meta_write;
       entry_p[meta_addr] <= meta_req.g[0];
+      entry_in_line[meta_addr] <= meta_to_line;
     end
   end
 
   mcp_icg u_meta_data_icg (
     .clk     (clk),
-    .en      (port_grant[2] || park_save_possible),
+    .en      (wr_enqueue || park_save_possible),
     .test_en (scan_en),
     .gclk    (meta_data_clk)
   );
@@ -410,14 +440,16 @@ module mcp_ingress
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (queue_write && queue_chan == 2'(c)) begin
+        logic enqueue;
+        logic dequeue;
+
+        enqueue = queue_write && queue_chan == 2'(c);
+        dequeue = dispatch_go && candidate_chan == 2'(c);
+        if (enqueue)
           tail_ptr[c] <= next_ptr(tail_ptr[c]);
-          count[c] <= count[c] + 7'd1;
-        end
-        if (dispatch_go && candidate_chan == 2'(c)) begin
+        if (dequeue)
           head_ptr[c] <= next_ptr(head_ptr[c]);
-          count[c] <= count[c] - 7'd1;
-        end
+        count[c] <= count[c] + 7'(enqueue) - 7'(dequeue);
       end
     end
   end
@@ -426,23 +458,24 @@ module mcp_ingress
   always_ff @(posedge clk) begin
     pending_side <= candidate_chan[1];
     pending_write <= candidate_write;
+    pending_in_line <= candidate_in_line && !candidate_write;
   end
 
-  assign pending_req = header_rdata[REQ_W-1:0];
+  assign pending_req = pending_in_line ? line_rdata[REQ_W-1:0] : header_rdata[REQ_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      port_turn <= 2'd0;
+      dispatch_blocked <= 1'b0;
+      enqueue_turn <= 1'b0;
       bypass_turn <= 1'b0;
     end else begin
       pending <= dispatch_go;
-      if (port_grant[0])
-        port_turn <= 2'd1;
-      else if (port_grant[1])
-        port_turn <= 2'd2;
-      else if (port_grant[2])
-        port_turn <= 2'd0;
+      dispatch_blocked <= candidate && !dispatch_go;
+      if (rd_enqueue && wr_want_queue)
+        enqueue_turn <= 1'b1;
+      else if (wr_enqueue && rd_want_queue)
+        enqueue_turn <= 1'b0;
       if (bypass_conflict)
         bypass_turn <= !bypass_turn;
     end
