@@ -103,8 +103,10 @@ Request-header queue and write-ingress buffer
    regions of 64 entries, one per channel, so a full channel never blocks
    another. In each region, 56 entries queue requests and 8 hold the data of
    parked writes. A request bypasses them when its region is empty and its
-   pseudo-channel has credit. The macros are single-port, so a backlogged
-   region costs two accesses per line.
+   pseudo-channel has credit. The macros are single-port. A queued read keeps
+   its header in the header queue or in the first ingress macro, whichever the
+   dispatch of that cycle leaves free, so one enqueue and one dispatch can
+   share a cycle unless a write takes both.
 
 Chain ends
    Registers at the west and east sides of the top region that start and end
@@ -181,8 +183,10 @@ row             ``line[27:14]``              14 bits
 pseudo-channel  ``line[2:0] ^ line[10:8]``   g, channel is ``g[2:1]``, p is ``g[0]``
 =============== ============================ ==========================================
 
-At ``PCS_PER_CHANNEL`` = 1, g = {``line[2:1] ^ line[10:9]``, 0}, so only the
-even slots are used.
+At ``PCS_PER_CHANNEL`` = 1 the decoded range is 8 GiB, so address bits
+[39:33] must be zero, and every field moves down by one bit: column
+``line[6:2]``, bank ``line[12:7]``, row ``line[26:13]`` and
+g = {``line[1:0] ^ line[9:8]``, 0}. Only the even slots are used.
 
 A good read has ARLEN = 0, ARSIZE = 6 and ARBURST 0 to 2. A good write has
 AWLEN = 0, AWSIZE = 6, AWBURST 0 to 2 and all 64 strobes set. Every other
