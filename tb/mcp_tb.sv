@@ -1696,6 +1696,8 @@ module mcp_tb;
     drain(2000);
   endtask
 
+`include "mcp_tb_ring.svh"
+
   // watchdog
   initial begin
     int limit_us;
@@ -1704,6 +1706,7 @@ module mcp_tb;
       limit_us = 80;
     if ($test$plusargs("test=starve"))
       limit_us = 100;
+    limit_us += 50 * then_count();
     #(limit_us * 1us);
     $display("BENCH ERROR watchdog: run still going after %0d us", limit_us);
     $display("BENCH FAIL");
@@ -1750,8 +1753,10 @@ module mcp_tb;
         run_age();
       end
       "xcheck": run_xcheck();
+      "ring_release": run_ring_test(test);
       default: fail($sformatf("unknown run %s", test));
     endcase
+    run_then();
 
     total = errors + device.errors + scoreboard.errors + ring.errors + latency.errors;
     $display("cycles %0d, device commands %0d (RD %0d, WR %0d, REFPB %0d), lines in %0d, responses %0d", cycle,
