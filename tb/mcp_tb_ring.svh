@@ -32,6 +32,7 @@
   task automatic run_ring_test(string name);
     case (name)
       "ring_release": run_ring_release();
+      "refresh_resets": run_refresh_resets();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -95,4 +96,83 @@
     end
     reset_ring();
     ring_cycles(4);
+  endtask
+
+  // refresh across core resets
+
+  bit     refresh_watch = 0;
+  longint refresh_last[8][64];
+  longint refresh_worst[8][64];
+
+  always @(posedge clk)
+    if (refresh_watch)
+      for (int g = 0; g < 8; g++)
+        for (int b = 0; b < 64; b++)
+          if (device.t_refpb[g][b] > refresh_last[g][b]) begin
+            if (device.t_refpb[g][b] - refresh_last[g][b] > refresh_worst[g][b])
+              refresh_worst[g][b] = device.t_refpb[g][b] - refresh_last[g][b];
+            refresh_last[g][b] = device.t_refpb[g][b];
+          end
+
+  task automatic run_refresh_resets();
+    localparam int PERIOD = 1000;
+    localparam int LOW = 4;
+    localparam int RESETS = 12;
+    longint start;
+    longint now;
+    longint worst;
+    int     worst_pc;
+    int     worst_bank;
+    int     late;
+
+    // gaps in device time, from the link's rise or the last REFPB
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < 64; b++) begin
+        refresh_last[g][b] = device.t_refpb[g][b] > device.refresh_base[g][b] ? device.t_refpb[g][b] :
+                             device.refresh_base[g][b];
+        refresh_worst[g][b] = 0;
+      end
+    refresh_watch = 1;
+
+    for (int r = 0; r < RESETS; r++) begin
+      start = cycle;
+      core_reset(LOW);
+      wait_startup(cycle);
+      while (cycle < start + PERIOD)
+        cycles(1);
+    end
+    refresh_watch = 0;
+
+    worst = 0;
+    worst_pc = 0;
+    worst_bank = 0;
+    late = 0;
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < 64; b++) begin
+        now = cycle + device.link_latency[g / 2];
+        if (now - refresh_last[g][b] > refresh_worst[g][b])
+          refresh_worst[g][b] = now - refresh_last[g][b];
+        if (refresh_worst[g][b] > mcp_device_model::REFRESH_LIMIT)
+          late++;
+        if (refresh_worst[g][b] > worst) begin
+          worst = refresh_worst[g][b];
+          worst_pc = g;
+          worst_bank = b;
+        end
+      end
+    for (int g = 0; g < 8; g++) begin
+      int first_late;
+      first_late = -1;
+      for (int b = 63; b >= 0; b--)
+        if (refresh_worst[g][b] > mcp_device_model::REFRESH_LIMIT)
+          first_late = b;
+      if (first_late >= 0)
+        $display("pc %0d: bank %0d is the first to go over, %0d cycles without REFPB", g, first_late,
+                 refresh_worst[g][first_late]);
+    end
+    $display("%0d core resets %0d cycles apart: longest wait for REFPB %0d cycles at pc %0d bank %0d, %0d banks over %0d",
+             RESETS, PERIOD, worst, worst_pc, worst_bank, late, mcp_device_model::REFRESH_LIMIT);
+    if (late > 0)
+      fail($sformatf("%0d banks went over %0d cycles without REFPB across core resets every %0d cycles, pc %0d bank %0d %0d",
+                     late, mcp_device_model::REFRESH_LIMIT, PERIOD, worst_pc, worst_bank, worst));
   endtask
