@@ -33,6 +33,7 @@
     case (name)
       "ring_release": run_ring_release();
       "refresh_resets": run_refresh_resets();
+      "mbist_reset": run_mbist_reset();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -175,4 +176,60 @@
     if (late > 0)
       fail($sformatf("%0d banks went over %0d cycles without REFPB across core resets every %0d cycles, pc %0d bank %0d %0d",
                      late, mcp_device_model::REFRESH_LIMIT, PERIOD, worst_pc, worst_bank, worst));
+  endtask
+
+  // mbist status
+
+  task automatic mbist_run(bit [2:0] stations[$], int limit);
+    bit done;
+    int polls;
+
+    foreach (stations[i]) begin
+      ring_write(stations[i], 8'h03, 16'h0000);
+      ring_write(stations[i], 8'h03, 16'h0001);
+    end
+    done = 0;
+    polls = 0;
+    while (!done && polls < limit) begin
+      bit [15:0] value;
+      ring_cycles(50);
+      done = 1;
+      foreach (stations[i]) begin
+        ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+        done &= value[0];
+      end
+      polls++;
+    end
+    foreach (stations[i])
+      ring_expect(stations[i], 8'h04, 16'h0003);
+  endtask
+
+  task automatic run_mbist_reset();
+    bit [2:0] stations[$];
+
+    // the link stays down while the macros are under test
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+    mbist_en = 1;
+    ring_cycles(4);
+    stations = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd4};
+    mbist_run(stations, 40);
+    mbist_en = 0;
+    ring_cycles(4);
+
+    core_reset(4);
+    foreach (stations[i]) begin
+      bit [15:0] value;
+      ring_cycles(30);
+      ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+      $display("station %0d MBIST_STATUS %h after a core reset", stations[i], value);
+      if (value != 16'h0000)
+        fail($sformatf("station %0d MBIST_STATUS %h after a core reset, expected 0000", stations[i], value));
+    end
+    ring_cycles(200);
+    foreach (stations[i])
+      ring_expect(stations[i], 8'h04, 16'h0000);
+    foreach (stations[i])
+      ring_write(stations[i], 8'h03, 16'h0000);
   endtask
