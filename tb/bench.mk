@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_PERIOD_NS ?= 0.851
 BENCH_RUNS ?= workload latency order backpressure errors linkdrop core_reset ring_reset mbist shift settings starve \
-	ring_release refresh_resets mbist_reset
+	ring_release refresh_resets mbist_reset mbist_restart
 
 BENCH_RTL := rtl/mcp_pkg.sv $(filter-out rtl/mcp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.v)) \
 	$(sort $(wildcard tb/models/*.sv))

@@ -34,6 +34,7 @@
       "ring_release": run_ring_release();
       "refresh_resets": run_refresh_resets();
       "mbist_reset": run_mbist_reset();
+      "mbist_restart": run_mbist_restart();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -232,4 +233,113 @@
       ring_expect(stations[i], 8'h04, 16'h0000);
     foreach (stations[i])
       ring_write(stations[i], 8'h03, 16'h0000);
+  endtask
+
+  localparam int TOP_MBIST_CYCLES = 12804;
+  localparam int CHANNEL_MBIST_CYCLES = 8964;
+
+  // a word that the station's controller can hold
+  function bit mbist_word_ok(bit [2:0] station, bit [15:0] word);
+    bit [7:0] macros;
+    macros = station == 0 ? 8'h1f : 8'hff;
+    if (word[7:2] != 0 || (word[15:8] & ~macros) != 0)
+      return 0;
+    if (word[1])
+      return word[0] && word[15:8] == 0;
+    if (word[0])
+      return word[15:8] != 0;
+    return 1;
+  endfunction
+
+  // every word after a start is the old run's whole word until the station shows the new run, and the new run
+  // cannot be done before its length has passed
+  bit     restart_seen[5];
+  bit     restart_done[5];
+  longint restart_cycle[5];
+
+  function void restart_word(bit [2:0] station, bit [15:0] word, string when);
+    longint length;
+    length = station == 0 ? TOP_MBIST_CYCLES : CHANNEL_MBIST_CYCLES;
+    if (!mbist_word_ok(station, word)) begin
+      fail($sformatf("station %0d MBIST_STATUS %h %s, a word the controller never holds", station, word, when));
+      return;
+    end
+    if (word != 16'h0003 && !word[0]) begin
+      restart_seen[station] = 1;
+      return;
+    end
+    if (word != 16'h0003) begin
+      fail($sformatf("station %0d MBIST_STATUS %h %s, neither the old run's 0003 nor a pass", station, word, when));
+      return;
+    end
+    if (cycle - restart_cycle[station] >= length) begin
+      if (!restart_seen[station])
+        fail($sformatf("station %0d MBIST_STATUS never left 0003 in the %0d cycles after the start", station,
+                       cycle - restart_cycle[station]));
+      restart_done[station] = 1;
+    end else if (restart_seen[station]) begin
+      fail($sformatf("station %0d MBIST_STATUS %h %s, the old run's pass after the new run was shown", station, word,
+                     when));
+    end
+  endfunction
+
+  task automatic run_mbist_restart();
+    localparam int READS = 8;
+    bit [2:0]  stations[$];
+    bit [15:0] value;
+    int        polls;
+
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+    mbist_en = 1;
+    ring_cycles(4);
+    stations = '{3'd0, 3'd1};
+    mbist_run(stations, 40);
+
+    // start frame with reads right behind it, one idle cycle between frames
+    foreach (stations[i]) begin
+      bit [2:0] s;
+      s = stations[i];
+      ring_write(s, 8'h03, 16'h0000);
+      ring_expect(s, 8'h04, 16'h0003);
+      ring.frames.delete();
+      ring.send(mcp_ring_driver::OP_WRITE, s, 8'h03, 16'h0001);
+      for (int k = 0; k < READS; k++)
+        ring.send(mcp_ring_driver::OP_READ, s, 8'h04, 16'h0);
+      restart_seen[s] = 0;
+      restart_done[s] = 0;
+      restart_cycle[s] = cycle;
+      ring_cycles(5 * (READS + 1) + 10);
+      if (ring.frames.size() != READS + 1) begin
+        fail($sformatf("%0d of %0d frames came back behind the start of station %0d", ring.frames.size(), READS + 1, s));
+        continue;
+      end
+      void'(ring.frames.pop_front());
+      for (int k = 0; k < READS; k++) begin
+        bit [31:0] frame;
+        frame = ring.frames.pop_front();
+        $display("station %0d MBIST_STATUS %h in frame %0d behind the start", s, frame[15:0], k + 1);
+        restart_word(s, frame[15:0], $sformatf("in frame %0d behind the start", k + 1));
+      end
+    end
+
+    // poll until both are done again
+    polls = 0;
+    while (!(restart_done[0] && restart_done[1]) && polls < 200) begin
+      ring_cycles(20);
+      foreach (stations[i])
+        if (!restart_done[stations[i]]) begin
+          ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+          restart_word(stations[i], value, $sformatf("%0d cycles after the start", cycle - restart_cycle[stations[i]]));
+        end
+      polls++;
+    end
+    foreach (stations[i]) begin
+      $display("station %0d done again %0d cycles after the start", stations[i], cycle - restart_cycle[stations[i]]);
+      if (!restart_done[stations[i]])
+        fail($sformatf("station %0d did not reach done and pass again after the start", stations[i]));
+      ring_write(stations[i], 8'h03, 16'h0000);
+    end
+    mbist_en = 0;
   endtask
