@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_PERIOD_NS ?= 0.851
 BENCH_RUNS ?= workload latency order backpressure errors linkdrop core_reset ring_reset mbist shift settings starve \
-	ring_release refresh_resets mbist_reset mbist_restart
+	ring_release refresh_resets mbist_reset mbist_restart mbist_enable
 
 BENCH_RTL := rtl/mcp_pkg.sv $(filter-out rtl/mcp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.v)) \
 	$(sort $(wildcard tb/models/*.sv))
@@ -14,9 +14,10 @@ BENCH_TB := tb/mcp_axi_request.sv tb/mcp_ref_model.sv tb/mcp_device_model.sv tb/
 # a run passes when its last line before the simulator's own report is BENCH PASS
 bench_verdict = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(1)
 
+# MCP_RTL_PROBES adds checks that look inside the RTL, so the sign-off command, which also runs netlists, leaves it out
 $(BENCH_DIR)/verilated/mcp_tb: $(BENCH_RTL) $(BENCH_TB) $(wildcard tb/*.svh) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module mcp_tb \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module mcp_tb +define+MCP_RTL_PROBES \
 		-Mdir $(BENCH_DIR)/verilated -o mcp_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 

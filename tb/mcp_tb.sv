@@ -1753,7 +1753,7 @@ module mcp_tb;
         run_age();
       end
       "xcheck": run_xcheck();
-      "ring_release", "refresh_resets", "mbist_reset", "mbist_restart": run_ring_test(test);
+      "ring_release", "refresh_resets", "mbist_reset", "mbist_restart", "mbist_enable": run_ring_test(test);
       default: fail($sformatf("unknown run %s", test));
     endcase
     run_then();

@@ -35,6 +35,7 @@
       "refresh_resets": run_refresh_resets();
       "mbist_reset": run_mbist_reset();
       "mbist_restart": run_mbist_restart();
+      "mbist_enable": run_mbist_enable();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -342,4 +343,92 @@
       ring_write(stations[i], 8'h03, 16'h0000);
     end
     mbist_en = 0;
+  endtask
+
+  // mbist_en to the pseudo-channels
+
+  // a REFPB that reaches d2d_tx_flit in cycle t was loaded into its command register at the edge that starts
+  // cycle t - 2 - hop, and the bench samples the flit one edge later. mbist_en rises lead cycles before that edge.
+  task automatic refpb_against_enable(int g, int lead, output bit sent, output longint due);
+    int     hop;
+    int     count;
+    longint first;
+
+    hop = g / 2 == 0 || g / 2 == 3;
+    count = device.refpb_count[g];
+    while (device.refpb_count[g] < count + 2)
+      cycles(1);
+    first = device.refpb_cycle[g];
+    while (device.refpb_count[g] < count + 3)
+      cycles(1);
+    due = 2 * device.refpb_cycle[g] - first;
+
+    while (cycle < due - 3 - hop - lead)
+      cycles(1);
+    @(negedge clk);
+    mbist_en = 1;
+    while (cycle <= due + 2)
+      cycles(1);
+    sent = device.refpb_count[g] == count + 4 && device.refpb_cycle[g] == due;
+    @(negedge clk);
+    mbist_en = 0;
+    wait_startup(cycle);
+  endtask
+
+`ifdef MCP_RTL_PROBES
+  // the pseudo-channel reset and the MBIST enable of every partition, as their registers take them at an edge
+  function bit [7:0] enable_probes();
+    return {dut.u_chan3.g_pc[0].g_on.u_pc.rst_n, dut.u_chan3.u_mbist.en,
+            dut.u_chan2.g_pc[0].g_on.u_pc.rst_n, dut.u_chan2.u_mbist.en,
+            dut.u_chan1.g_pc[0].g_on.u_pc.rst_n, dut.u_chan1.u_mbist.en,
+            dut.u_chan0.g_pc[0].g_on.u_pc.rst_n, dut.u_chan0.u_mbist.en};
+  endfunction
+
+  // mbist_en changes between two edges, and the registers behind it must not see the change at the first
+  task automatic probe_enable_edge(bit value);
+    bit [7:0] held;
+    bit [7:0] first_edge;
+    string    change;
+
+    change = value ? "rising" : "falling";
+    @(negedge clk);
+    held = enable_probes();
+    mbist_en = value;
+    @(posedge clk);
+    first_edge = enable_probes();
+    $display("cycle %0d: mbist_en %s between edges, reset and enable of the partitions %b, %b at the next edge", cycle,
+             change, held, first_edge);
+    if (first_edge != held)
+      fail($sformatf("mbist_en %s between two edges reached the pseudo-channel reset or MBIST enable (%b to %b) at the first edge",
+                     change, held, first_edge));
+    cycles(8);
+  endtask
+`endif
+
+  task automatic run_mbist_enable();
+    // rising after the load edge shows that the REFPB was due there
+    for (int k = 0; k < 4; k++) begin
+      int     g;
+      bit     sent;
+      longint due;
+      g = 2 * k + k % 2;
+      refpb_against_enable(g, -1, sent, due);
+      $display("pc %0d: REFPB due in cycle %0d %s with mbist_en rising after the edge that loads it", g, due,
+               sent ? "sent" : "lost");
+      if (!sent)
+        fail($sformatf("pc %0d: REFPB due in cycle %0d not sent, its command register was loaded before mbist_en rose",
+                       g, due));
+      refpb_against_enable(g, 0, sent, due);
+      $display("pc %0d: REFPB due in cycle %0d %s with mbist_en rising in the cycle before the edge that loads it", g,
+               due, sent ? "sent" : "lost");
+      if (!sent)
+        fail($sformatf("pc %0d: REFPB due in cycle %0d lost to mbist_en rising in the cycle before, without a synchronizer",
+                       g, due));
+    end
+
+`ifdef MCP_RTL_PROBES
+    probe_enable_edge(1);
+    probe_enable_edge(0);
+    wait_startup(cycle);
+`endif
   endtask
