@@ -86,14 +86,14 @@
   "instance": "dut.u_chan0",
   "plusargs": [
    "+test=workload",
-   "+test=latency",
+   "+test=latency +then=mbist_restart",
    "+test=order",
    "+test=backpressure",
-   "+test=errors",
+   "+test=errors +then=mbist_enable",
    "+test=linkdrop",
-   "+test=core_reset",
-   "+test=ring_reset",
-   "+test=mbist",
+   "+test=core_reset +then=refresh_resets",
+   "+test=ring_reset +then=ring_release",
+   "+test=mbist +then=mbist_reset",
    "+test=shift",
    "+test=settings",
    "+test=starve"
