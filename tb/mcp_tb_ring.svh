@@ -1,0 +1,434 @@
+  // +then=a,b names runs to follow the one of +test, because the sign-off command takes at most twelve runs
+  function int then_count();
+    string list;
+    int    count;
+    if (!$value$plusargs("then=%s", list))
+      return 0;
+    count = 1;
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",")
+        count++;
+    return count;
+  endfunction
+
+  task automatic run_then();
+    string list;
+    string name;
+    if (!$value$plusargs("then=%s", list))
+      return;
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != ",") begin
+        name = {name, list.substr(i, i)};
+        continue;
+      end
+      test = name;
+      $display("cycle %0d: run %s", cycle, test);
+      run_ring_test(name);
+      name = "";
+    end
+  endtask
+
+  task automatic run_ring_test(string name);
+    case (name)
+      "ring_release": run_ring_release();
+      "refresh_resets": run_refresh_resets();
+      "mbist_reset": run_mbist_reset();
+      "mbist_restart": run_mbist_restart();
+      "mbist_enable": run_mbist_enable();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  // ring reset release
+
+  // B0 of the frame is driven in ring cycle number first of those that begin after ring_rst_n rises
+  task automatic frame_after_release(bit [1:0] op, bit [2:0] station, bit [7:0] address, bit [15:0] data, int first,
+                                     output bit returned, output bit [31:0] frame, output string outcome);
+    bit [1:0] back;
+    int       cut;
+
+    reset_ring();
+    cut = ring.errors;
+    ring_cycles(first - 1);
+    ring.send(op, station, address, data);
+    ring_cycles(20);
+    returned = ring.frames.size() > 0;
+    frame = returned ? ring.frames.pop_front() : '0;
+    outcome = returned ? $sformatf("came back as %h", frame) : ring.errors > cut ? "was cut" : "was dropped";
+    if (ring.frames.size() > 0)
+      fail($sformatf("ring cycle %0d after the release: %0d frames came back for one", first, ring.frames.size() + 1));
+    if (!returned)
+      return;
+
+    back = op == mcp_ring_driver::OP_READ ? mcp_ring_driver::OP_RESPONSE : op;
+    if (frame[31:16] != {back, 3'b000, station, address} || (op == mcp_ring_driver::OP_WRITE && frame[15:0] != data))
+      fail($sformatf("ring cycle %0d after the release: frame %h came back as %h", first,
+                     {op, 3'b000, station, address, data}, frame));
+  endtask
+
+  // frames from the first ring cycle after the release are handled or dropped whole, from the fourth handled
+  task automatic run_ring_release();
+    localparam int HANDLED = 4;
+    bit        returned;
+    bit [31:0] frame;
+    string     outcome;
+    bit [15:0] value;
+
+    for (int first = 1; first <= HANDLED; first++) begin
+      // STATION_ID of the top and of the last partition
+      for (int s = 0; s < 5; s += 4) begin
+        frame_after_release(mcp_ring_driver::OP_READ, 3'(s), 8'h00, 16'h1234, first, returned, frame, outcome);
+        $display("ring cycle %0d after the release: read of station %0d %s", first, s, outcome);
+        if (returned && frame[15:0] != (s == 0 ? 16'h4d00 : 16'h4d13))
+          fail($sformatf("ring cycle %0d after the release: station %0d register 0 reads %h", first, s, frame[15:0]));
+        if (first == HANDLED && !returned)
+          fail($sformatf("read of station %0d in ring cycle %0d after the release %s", s, first, outcome));
+      end
+
+      // a write is applied exactly when its frame comes back
+      frame_after_release(mcp_ring_driver::OP_WRITE, 3'd0, 8'h03, 16'h0001, first, returned, frame, outcome);
+      ring_access(mcp_ring_driver::OP_READ, 3'd0, 8'h03, 16'h0, value);
+      $display("ring cycle %0d after the release: write of MBIST_CTRL = 1 %s, MBIST_CTRL reads %h", first, outcome,
+               value);
+      if (value != (returned ? 16'h0001 : 16'h0000))
+        fail($sformatf("ring cycle %0d after the release: write of MBIST_CTRL = 1 %s, and MBIST_CTRL reads %h", first,
+                       outcome, value));
+      if (first == HANDLED && !returned)
+        fail($sformatf("write of station 0 in ring cycle %0d after the release %s", first, outcome));
+    end
+    reset_ring();
+    ring_cycles(4);
+  endtask
+
+  // refresh across core resets
+
+  bit     refresh_watch = 0;
+  longint refresh_last[8][64];
+  longint refresh_worst[8][64];
+
+  always @(posedge clk)
+    if (refresh_watch)
+      for (int g = 0; g < 8; g++)
+        for (int b = 0; b < 64; b++)
+          if (device.t_refpb[g][b] > refresh_last[g][b]) begin
+            if (device.t_refpb[g][b] - refresh_last[g][b] > refresh_worst[g][b])
+              refresh_worst[g][b] = device.t_refpb[g][b] - refresh_last[g][b];
+            refresh_last[g][b] = device.t_refpb[g][b];
+          end
+
+  task automatic run_refresh_resets();
+    localparam int PERIOD = 1000;
+    localparam int LOW = 4;
+    localparam int RESETS = 12;
+    longint start;
+    longint now;
+    longint worst;
+    int     worst_pc;
+    int     worst_bank;
+    int     late;
+
+    // gaps in device time, from the link's rise or the last REFPB
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < 64; b++) begin
+        refresh_last[g][b] = device.t_refpb[g][b] > device.refresh_base[g][b] ? device.t_refpb[g][b] :
+                             device.refresh_base[g][b];
+        refresh_worst[g][b] = 0;
+      end
+    refresh_watch = 1;
+
+    for (int r = 0; r < RESETS; r++) begin
+      start = cycle;
+      core_reset(LOW);
+      wait_startup(cycle);
+      while (cycle < start + PERIOD)
+        cycles(1);
+    end
+    refresh_watch = 0;
+
+    worst = 0;
+    worst_pc = 0;
+    worst_bank = 0;
+    late = 0;
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < 64; b++) begin
+        now = cycle + device.link_latency[g / 2];
+        if (now - refresh_last[g][b] > refresh_worst[g][b])
+          refresh_worst[g][b] = now - refresh_last[g][b];
+        if (refresh_worst[g][b] > mcp_device_model::REFRESH_LIMIT)
+          late++;
+        if (refresh_worst[g][b] > worst) begin
+          worst = refresh_worst[g][b];
+          worst_pc = g;
+          worst_bank = b;
+        end
+      end
+    for (int g = 0; g < 8; g++) begin
+      int first_late;
+      first_late = -1;
+      for (int b = 63; b >= 0; b--)
+        if (refresh_worst[g][b] > mcp_device_model::REFRESH_LIMIT)
+          first_late = b;
+      if (first_late >= 0)
+        $display("pc %0d: bank %0d is the first to go over, %0d cycles without REFPB", g, first_late,
+                 refresh_worst[g][first_late]);
+    end
+    $display("%0d core resets %0d cycles apart: longest wait for REFPB %0d cycles at pc %0d bank %0d, %0d banks over %0d",
+             RESETS, PERIOD, worst, worst_pc, worst_bank, late, mcp_device_model::REFRESH_LIMIT);
+    if (late > 0)
+      fail($sformatf("%0d banks went over %0d cycles without REFPB across core resets every %0d cycles, pc %0d bank %0d %0d",
+                     late, mcp_device_model::REFRESH_LIMIT, PERIOD, worst_pc, worst_bank, worst));
+  endtask
+
+  // mbist status
+
+  task automatic mbist_run(bit [2:0] stations[$], int limit);
+    bit done;
+    int polls;
+
+    foreach (stations[i]) begin
+      ring_write(stations[i], 8'h03, 16'h0000);
+      ring_write(stations[i], 8'h03, 16'h0001);
+    end
+    done = 0;
+    polls = 0;
+    while (!done && polls < limit) begin
+      bit [15:0] value;
+      ring_cycles(50);
+      done = 1;
+      foreach (stations[i]) begin
+        ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+        done &= value[0];
+      end
+      polls++;
+    end
+    foreach (stations[i])
+      ring_expect(stations[i], 8'h04, 16'h0003);
+  endtask
+
+  task automatic run_mbist_reset();
+    bit [2:0] stations[$];
+
+    // the link stays down while the macros are under test
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+    mbist_en = 1;
+    ring_cycles(4);
+    stations = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd4};
+    mbist_run(stations, 40);
+    mbist_en = 0;
+    ring_cycles(4);
+
+    core_reset(4);
+    foreach (stations[i]) begin
+      bit [15:0] value;
+      ring_cycles(30);
+      ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+      $display("station %0d MBIST_STATUS %h after a core reset", stations[i], value);
+      if (value != 16'h0000)
+        fail($sformatf("station %0d MBIST_STATUS %h after a core reset, expected 0000", stations[i], value));
+    end
+    ring_cycles(200);
+    foreach (stations[i])
+      ring_expect(stations[i], 8'h04, 16'h0000);
+    foreach (stations[i])
+      ring_write(stations[i], 8'h03, 16'h0000);
+  endtask
+
+  localparam int TOP_MBIST_CYCLES = 12804;
+  localparam int CHANNEL_MBIST_CYCLES = 8964;
+
+  // a word that the station's controller can hold
+  function bit mbist_word_ok(bit [2:0] station, bit [15:0] word);
+    bit [7:0] macros;
+    macros = station == 0 ? 8'h1f : 8'hff;
+    if (word[7:2] != 0 || (word[15:8] & ~macros) != 0)
+      return 0;
+    if (word[1])
+      return word[0] && word[15:8] == 0;
+    if (word[0])
+      return word[15:8] != 0;
+    return 1;
+  endfunction
+
+  // every word after a start is the old run's whole word until the station shows the new run, and the new run
+  // cannot be done before its length has passed
+  bit     restart_seen[5];
+  bit     restart_done[5];
+  longint restart_cycle[5];
+
+  function void restart_word(bit [2:0] station, bit [15:0] word, string when);
+    longint length;
+    length = station == 0 ? TOP_MBIST_CYCLES : CHANNEL_MBIST_CYCLES;
+    if (!mbist_word_ok(station, word)) begin
+      fail($sformatf("station %0d MBIST_STATUS %h %s, a word the controller never holds", station, word, when));
+      return;
+    end
+    if (word != 16'h0003 && !word[0]) begin
+      restart_seen[station] = 1;
+      return;
+    end
+    if (word != 16'h0003) begin
+      fail($sformatf("station %0d MBIST_STATUS %h %s, neither the old run's 0003 nor a pass", station, word, when));
+      return;
+    end
+    if (cycle - restart_cycle[station] >= length) begin
+      if (!restart_seen[station])
+        fail($sformatf("station %0d MBIST_STATUS never left 0003 in the %0d cycles after the start", station,
+                       cycle - restart_cycle[station]));
+      restart_done[station] = 1;
+    end else if (restart_seen[station]) begin
+      fail($sformatf("station %0d MBIST_STATUS %h %s, the old run's pass after the new run was shown", station, word,
+                     when));
+    end
+  endfunction
+
+  task automatic run_mbist_restart();
+    localparam int READS = 8;
+    bit [2:0]  stations[$];
+    bit [15:0] value;
+    int        polls;
+
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+    mbist_en = 1;
+    ring_cycles(4);
+    stations = '{3'd0, 3'd1};
+    mbist_run(stations, 40);
+
+    // start frame with reads right behind it, one idle cycle between frames
+    foreach (stations[i]) begin
+      bit [2:0] s;
+      s = stations[i];
+      ring_write(s, 8'h03, 16'h0000);
+      ring_expect(s, 8'h04, 16'h0003);
+      ring.frames.delete();
+      ring.send(mcp_ring_driver::OP_WRITE, s, 8'h03, 16'h0001);
+      for (int k = 0; k < READS; k++)
+        ring.send(mcp_ring_driver::OP_READ, s, 8'h04, 16'h0);
+      restart_seen[s] = 0;
+      restart_done[s] = 0;
+      restart_cycle[s] = cycle;
+      ring_cycles(5 * (READS + 1) + 10);
+      if (ring.frames.size() != READS + 1) begin
+        fail($sformatf("%0d of %0d frames came back behind the start of station %0d", ring.frames.size(), READS + 1, s));
+        continue;
+      end
+      void'(ring.frames.pop_front());
+      for (int k = 0; k < READS; k++) begin
+        bit [31:0] frame;
+        frame = ring.frames.pop_front();
+        $display("station %0d MBIST_STATUS %h in frame %0d behind the start", s, frame[15:0], k + 1);
+        restart_word(s, frame[15:0], $sformatf("in frame %0d behind the start", k + 1));
+      end
+    end
+
+    // poll until both are done again
+    polls = 0;
+    while (!(restart_done[0] && restart_done[1]) && polls < 200) begin
+      ring_cycles(20);
+      foreach (stations[i])
+        if (!restart_done[stations[i]]) begin
+          ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+          restart_word(stations[i], value, $sformatf("%0d cycles after the start", cycle - restart_cycle[stations[i]]));
+        end
+      polls++;
+    end
+    foreach (stations[i]) begin
+      $display("station %0d done again %0d cycles after the start", stations[i], cycle - restart_cycle[stations[i]]);
+      if (!restart_done[stations[i]])
+        fail($sformatf("station %0d did not reach done and pass again after the start", stations[i]));
+      ring_write(stations[i], 8'h03, 16'h0000);
+    end
+    mbist_en = 0;
+  endtask
+
+  // mbist_en to the pseudo-channels
+
+  // a REFPB that reaches d2d_tx_flit in cycle t was loaded into its command register at the edge that starts
+  // cycle t - 2 - hop, and the bench samples the flit one edge later. mbist_en rises lead cycles before that edge.
+  task automatic refpb_against_enable(int g, int lead, output bit sent, output longint due);
+    int     hop;
+    int     count;
+    longint first;
+
+    hop = g / 2 == 0 || g / 2 == 3;
+    count = device.refpb_count[g];
+    while (device.refpb_count[g] < count + 2)
+      cycles(1);
+    first = device.refpb_cycle[g];
+    while (device.refpb_count[g] < count + 3)
+      cycles(1);
+    due = 2 * device.refpb_cycle[g] - first;
+
+    while (cycle < due - 3 - hop - lead)
+      cycles(1);
+    @(negedge clk);
+    mbist_en = 1;
+    while (cycle <= due + 2)
+      cycles(1);
+    sent = device.refpb_count[g] == count + 4 && device.refpb_cycle[g] == due;
+    @(negedge clk);
+    mbist_en = 0;
+    wait_startup(cycle);
+  endtask
+
+`ifdef MCP_RTL_PROBES
+  // the pseudo-channel reset and the MBIST enable of every partition, as their registers take them at an edge
+  function bit [7:0] enable_probes();
+    return {dut.u_chan3.g_pc[0].g_on.u_pc.rst_n, dut.u_chan3.u_mbist.en,
+            dut.u_chan2.g_pc[0].g_on.u_pc.rst_n, dut.u_chan2.u_mbist.en,
+            dut.u_chan1.g_pc[0].g_on.u_pc.rst_n, dut.u_chan1.u_mbist.en,
+            dut.u_chan0.g_pc[0].g_on.u_pc.rst_n, dut.u_chan0.u_mbist.en};
+  endfunction
+
+  // mbist_en changes between two edges, and the registers behind it must not see the change at the first
+  task automatic probe_enable_edge(bit value);
+    bit [7:0] held;
+    bit [7:0] first_edge;
+    string    change;
+
+    change = value ? "rising" : "falling";
+    @(negedge clk);
+    held = enable_probes();
+    mbist_en = value;
+    @(posedge clk);
+    first_edge = enable_probes();
+    $display("cycle %0d: mbist_en %s between edges, reset and enable of the partitions %b, %b at the next edge", cycle,
+             change, held, first_edge);
+    if (first_edge != held)
+      fail($sformatf("mbist_en %s between two edges reached the pseudo-channel reset or MBIST enable (%b to %b) at the first edge",
+                     change, held, first_edge));
+    cycles(8);
+  endtask
+`endif
+
+  task automatic run_mbist_enable();
+    // rising after the load edge shows that the REFPB was due there
+    for (int k = 0; k < 4; k++) begin
+      int     g;
+      bit     sent;
+      longint due;
+      g = 2 * k + k % 2;
+      refpb_against_enable(g, -1, sent, due);
+      $display("pc %0d: REFPB due in cycle %0d %s with mbist_en rising after the edge that loads it", g, due,
+               sent ? "sent" : "lost");
+      if (!sent)
+        fail($sformatf("pc %0d: REFPB due in cycle %0d not sent, its command register was loaded before mbist_en rose",
+                       g, due));
+      refpb_against_enable(g, 0, sent, due);
+      $display("pc %0d: REFPB due in cycle %0d %s with mbist_en rising in the cycle before the edge that loads it", g,
+               due, sent ? "sent" : "lost");
+      if (!sent)
+        fail($sformatf("pc %0d: REFPB due in cycle %0d lost to mbist_en rising in the cycle before, without a synchronizer",
+                       g, due));
+    end
+
+`ifdef MCP_RTL_PROBES
+    probe_enable_edge(1);
+    probe_enable_edge(0);
+    wait_startup(cycle);
+`endif
+  endtask
