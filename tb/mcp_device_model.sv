@@ -197,9 +197,13 @@ class mcp_device_model;
       stream_end[g] = cycle + RESET_GRACE;
   endfunction
 
+  static function bit pc_used(int g);
+    return mcp_ref_model::PCS_PER_CHANNEL == 2 || g % 2 == 0;
+  endfunction
+
   function bit all_started_since(longint cycle);
     for (int g = 0; g < 8; g++)
-      if (wbclr_cycle[g] < cycle || prea_cycle[g] < cycle)
+      if (pc_used(g) && (wbclr_cycle[g] < cycle || prea_cycle[g] < cycle))
         return 0;
     return 1;
   endfunction
@@ -323,8 +327,10 @@ class mcp_device_model;
         end else begin
           if (memory.exists(line))
             return_data[due] = memory[line];
-          else
+          else begin
             return_data[due] = mcp_ref_model::initial_line(line);
+            model.initial_given[return_data[due]] = 1;
+          end
         end
       end
 

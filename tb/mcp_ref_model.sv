@@ -1,5 +1,14 @@
 class mcp_ref_model;
 
+`ifdef MCP_PCS_PER_CHANNEL
+  localparam int PCS_PER_CHANNEL = `MCP_PCS_PER_CHANNEL;
+`else
+  localparam int PCS_PER_CHANNEL = 2;
+`endif
+
+  // lines of the decoded range, 16 GiB with two pseudo-channels per channel and 8 GiB with one
+  localparam int LINE_BITS = PCS_PER_CHANNEL == 2 ? 28 : 27;
+
   localparam bit [1:0] OKAY = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
   localparam bit [1:0] DECERR = 2'd3;
@@ -12,6 +21,9 @@ class mcp_ref_model;
 
   // reads open at the last link drop that may still end OKAY, per line
   int okay_left[int];
+
+  // contents that the device returned for locations never written
+  bit initial_given[bit [511:0]];
 
   // good requests taken per line, each of which must reach the device exactly once
   int reads_taken[int];
@@ -47,6 +59,10 @@ class mcp_ref_model;
     return {6'd0, line, 6'd0};
   endfunction
 
+  static function bit [27:0] random_line();
+    return 28'($urandom) & ((28'd1 << LINE_BITS) - 28'd1);
+  endfunction
+
   static function bit near_pc(bit [2:0] pc);
     return pc[2:1] == 2'd1 || pc[2:1] == 2'd2;
   endfunction
@@ -66,7 +82,7 @@ class mcp_ref_model;
     bit out_of_range;
     bit malformed;
 
-    out_of_range = request.addr[39:34] != 0;
+    out_of_range = request.addr[39:6 + LINE_BITS] != 0;
     malformed = request.len != 0 || request.size != 3'd6;
     if (request.write)
       foreach (request.strb[i])
@@ -143,6 +159,19 @@ class mcp_ref_model;
       if (!hidden)
         values.push_back(writes[i].data[0]);
     end
+  endfunction
+
+  // with one pseudo-channel per channel the device keeps lines by location, which the testbench does not map back
+  // to a line, so a read of a line never written may return the initial content of any location never written
+  function bit fresh_line(mcp_axi_request read, bit [511:0] data);
+    if (PCS_PER_CHANNEL == 2 || !initial_given.exists(data))
+      return 0;
+    if (history.exists(read.line()))
+      foreach (history[read.line()][i])
+        if (!history[read.line()][i].failed && history[read.line()][i].done_cycle >= 0 &&
+            history[read.line()][i].done_cycle < read.accept_cycle)
+          return 0;
+    return 1;
   endfunction
 
   // writes still open at a core reset may or may not reach the device

@@ -109,6 +109,7 @@ class mcp_scoreboard;
       foreach (values[i])
         if (values[i] == data)
           found = 1;
+      found |= model.fresh_line(request, data);
       if (!found) begin
         int first;
         int last_bit;

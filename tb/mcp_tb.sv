@@ -158,7 +158,7 @@ module mcp_tb;
     if (pool.size() > 0 && $urandom_range(99) < gen_pool_percent)
       line = pool[$urandom_range(pool.size() - 1)];
     else
-      line = 28'($urandom);
+      line = mcp_ref_model::random_line();
     id = gen_rotate ? 8'(id_next) : 8'($urandom_range(gen_ids - 1));
     id_next++;
     if ($urandom_range(99) < gen_error_percent)
@@ -465,7 +465,7 @@ module mcp_tb;
   task automatic fill_pool(int count);
     pool.delete();
     for (int i = 0; i < count; i++)
-      pool.push_back(28'($urandom));
+      pool.push_back(mcp_ref_model::random_line());
   endtask
 
   // cycle of the numbered REFPB (from 1) that the refresh timer owes, counted from the PREA of the start-up that
@@ -515,6 +515,8 @@ module mcp_tb;
     for (int g = 0; g < 8; g++) begin
       int sent;
       int expected;
+      if (!mcp_device_model::pc_used(g))
+        continue;
       sent = device.refpb_count[g] - refresh_start[g];
       expected = refreshes_expected(device.prea_cycle[g], window_start, cycle);
       if (sent < expected - 1 || sent > expected + 1)
