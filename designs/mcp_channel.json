@@ -79,18 +79,20 @@
    "tb/mcp_latency_monitor.sv",
    "tb/mcp_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "instance": "dut.u_chan0",
   "plusargs": [
    "+test=workload",
-   "+test=latency",
+   "+test=throughput,aged_write,latency",
    "+test=order",
    "+test=backpressure",
    "+test=errors",
-   "+test=linkdrop",
+   "+test=linkdrop,link_cut,link_short,link_ready,link_late_request",
    "+test=core_reset",
    "+test=ring_reset",
    "+test=mbist",

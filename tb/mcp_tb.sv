@@ -211,6 +211,7 @@ module mcp_tb;
     if (checks_on) begin
       x_check();
       device.sample(cycle, link_seen, d2d_tx_flit, d2d_tx_valid);
+      watch_ports();
       latency.sample(cycle, d2d_tx_flit);
       driver.edge_sample(cycle, axi_arready, axi_awready, axi_wready);
       if (core_in_reset && cycle > reset_cycle) begin
@@ -431,6 +432,10 @@ module mcp_tb;
   // with the link up all along, every good request reaches the device exactly once
   function void check_issue_counts();
     int wrong;
+    if (mcp_ref_model::PCS_PER_CHANNEL == 1) begin
+      check_issue_totals();
+      return;
+    end
     wrong = 0;
     foreach (model.reads_taken[line])
       if (!device.rd_issued.exists(line) || device.rd_issued[line] != model.reads_taken[line]) begin
@@ -1698,6 +1703,9 @@ module mcp_tb;
     drain(2000);
   endtask
 
+  `include "mcp_tb_link.svh"
+  `include "mcp_tb_stream.svh"
+
   // watchdog
   initial begin
     int limit_us;
@@ -1706,6 +1714,7 @@ module mcp_tb;
       limit_us = 80;
     if ($test$plusargs("test=starve"))
       limit_us = 100;
+    limit_us += added_time_us();
     #(limit_us * 1us);
     $display("BENCH ERROR watchdog: run still going after %0d us", limit_us);
     $display("BENCH FAIL");
@@ -1717,6 +1726,7 @@ module mcp_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    split_runs();
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     model = new();
@@ -1752,8 +1762,10 @@ module mcp_tb;
         run_age();
       end
       "xcheck": run_xcheck();
-      default: fail($sformatf("unknown run %s", test));
+      default: run_added(test);
     endcase
+    foreach (later_runs[i])
+      run_added(later_runs[i]);
 
     total = errors + device.errors + scoreboard.errors + ring.errors + latency.errors;
     $display("cycles %0d, device commands %0d (RD %0d, WR %0d, REFPB %0d), lines in %0d, responses %0d", cycle,
