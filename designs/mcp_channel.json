@@ -79,21 +79,23 @@
    "tb/mcp_latency_monitor.sv",
    "tb/mcp_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "instance": "dut.u_chan0",
   "plusargs": [
    "+test=workload",
-   "+test=latency +then=mbist_restart",
-   "+test=order",
-   "+test=backpressure",
-   "+test=errors +then=mbist_enable",
-   "+test=linkdrop",
-   "+test=core_reset +then=refresh_resets",
-   "+test=ring_reset +then=ring_release",
-   "+test=mbist +then=mbist_reset",
+    "+test=throughput,aged_write,latency,mbist_restart",
+    "+test=order",
+    "+test=backpressure",
+    "+test=errors,mbist_enable",
+    "+test=linkdrop,link_cut,link_short,link_ready,link_late_request",
+    "+test=core_reset,refresh_resets",
+    "+test=ring_reset,ring_release",
+    "+test=mbist,mbist_reset",
    "+test=shift",
    "+test=settings",
    "+test=starve"

@@ -158,7 +158,7 @@ module mcp_tb;
     if (pool.size() > 0 && $urandom_range(99) < gen_pool_percent)
       line = pool[$urandom_range(pool.size() - 1)];
     else
-      line = 28'($urandom);
+      line = mcp_ref_model::random_line();
     id = gen_rotate ? 8'(id_next) : 8'($urandom_range(gen_ids - 1));
     id_next++;
     if ($urandom_range(99) < gen_error_percent)
@@ -211,6 +211,7 @@ module mcp_tb;
     if (checks_on) begin
       x_check();
       device.sample(cycle, link_seen, d2d_tx_flit, d2d_tx_valid);
+      watch_ports();
       latency.sample(cycle, d2d_tx_flit);
       driver.edge_sample(cycle, axi_arready, axi_awready, axi_wready);
       if (core_in_reset && cycle > reset_cycle) begin
@@ -431,6 +432,10 @@ module mcp_tb;
   // with the link up all along, every good request reaches the device exactly once
   function void check_issue_counts();
     int wrong;
+    if (mcp_ref_model::PCS_PER_CHANNEL == 1) begin
+      check_issue_totals();
+      return;
+    end
     wrong = 0;
     foreach (model.reads_taken[line])
       if (!device.rd_issued.exists(line) || device.rd_issued[line] != model.reads_taken[line]) begin
@@ -465,7 +470,7 @@ module mcp_tb;
   task automatic fill_pool(int count);
     pool.delete();
     for (int i = 0; i < count; i++)
-      pool.push_back(28'($urandom));
+      pool.push_back(mcp_ref_model::random_line());
   endtask
 
   // cycle of the numbered REFPB (from 1) that the refresh timer owes, counted from the PREA of the start-up that
@@ -515,6 +520,8 @@ module mcp_tb;
     for (int g = 0; g < 8; g++) begin
       int sent;
       int expected;
+      if (!mcp_device_model::pc_used(g))
+        continue;
       sent = device.refpb_count[g] - refresh_start[g];
       expected = refreshes_expected(device.prea_cycle[g], window_start, cycle);
       if (sent < expected - 1 || sent > expected + 1)
@@ -1696,7 +1703,9 @@ module mcp_tb;
     drain(2000);
   endtask
 
-`include "mcp_tb_ring.svh"
+  `include "mcp_tb_link.svh"
+  `include "mcp_tb_stream.svh"
+  `include "mcp_tb_ring.svh"
 
   // watchdog
   initial begin
@@ -1706,7 +1715,7 @@ module mcp_tb;
       limit_us = 80;
     if ($test$plusargs("test=starve"))
       limit_us = 100;
-    limit_us += 50 * then_count();
+    limit_us += added_time_us();
     #(limit_us * 1us);
     $display("BENCH ERROR watchdog: run still going after %0d us", limit_us);
     $display("BENCH FAIL");
@@ -1718,6 +1727,7 @@ module mcp_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    split_runs();
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     model = new();
@@ -1753,10 +1763,10 @@ module mcp_tb;
         run_age();
       end
       "xcheck": run_xcheck();
-      "ring_release", "refresh_resets", "mbist_reset", "mbist_restart", "mbist_enable": run_ring_test(test);
-      default: fail($sformatf("unknown run %s", test));
+      default: run_added(test);
     endcase
-    run_then();
+    foreach (later_runs[i])
+      run_added(later_runs[i]);
 
     total = errors + device.errors + scoreboard.errors + ring.errors + latency.errors;
     $display("cycles %0d, device commands %0d (RD %0d, WR %0d, REFPB %0d), lines in %0d, responses %0d", cycle,

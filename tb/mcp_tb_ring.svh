@@ -1,34 +1,3 @@
-  // +then=a,b names runs to follow the one of +test, because the sign-off command takes at most twelve runs
-  function int then_count();
-    string list;
-    int    count;
-    if (!$value$plusargs("then=%s", list))
-      return 0;
-    count = 1;
-    for (int i = 0; i < list.len(); i++)
-      if (list[i] == ",")
-        count++;
-    return count;
-  endfunction
-
-  task automatic run_then();
-    string list;
-    string name;
-    if (!$value$plusargs("then=%s", list))
-      return;
-    name = "";
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i < list.len() && list[i] != ",") begin
-        name = {name, list.substr(i, i)};
-        continue;
-      end
-      test = name;
-      $display("cycle %0d: run %s", cycle, test);
-      run_ring_test(name);
-      name = "";
-    end
-  endtask
-
   task automatic run_ring_test(string name);
     case (name)
       "ring_release": run_ring_release();
