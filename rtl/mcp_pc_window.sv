@@ -278,13 +278,21 @@ module mcp_pc_window
     end
   end
 
+  // an aged oldest row hit turns the batch to its own direction, so that it never waits for a stream
+  // of the other direction to end
+  logic aged_read;
+  logic aged_write;
+
+  assign aged_read = |(aged_oldest & read_ready);
+  assign aged_write = |(aged_oldest & write_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_mode <= 1'b0;
       batch <= '0;
     end else begin
       if (!write_mode) begin
-        if (write_count >= 6'(WRITE_HIGH) || read_count == '0 && write_count != '0) begin
+        if (write_count >= 6'(WRITE_HIGH) || read_count == '0 && write_count != '0 || aged_write) begin
           write_mode <= 1'b1;
           batch <= '0;
         end
@@ -292,7 +300,7 @@ module mcp_pc_window
         if (issued_valid && issued_op == OP_WR && batch != '1) begin
           batch <= batch + 1'b1;
         end
-        if (write_count == '0 || batch >= 4'(WRITE_BATCH) && read_count != '0) begin
+        if (write_count == '0 || batch >= 4'(WRITE_BATCH) && read_count != '0 || aged_read) begin
           write_mode <= 1'b0;
         end
       end
@@ -324,14 +332,16 @@ module mcp_pc_window
   logic [N-1:0] pick_act;
   logic [N-1:0] pick;
 
+  // the aged oldest entry takes its column command in either turn. Its flag is the registered one of
+  // the last cycle, so the exemption adds no depth to the class path.
   function automatic logic [3:0] classes(input logic [1:0] st, input logic write, input logic wr_ok,
-                                         input logic [1:0] group);
+                                         input logic [1:0] group, input logic exempt);
     classes[0] = st == ST_UNKNOWN;
     classes[1] = st == ST_CLOSED && act_hint[group];
     if (write) begin
-      classes[2] = st == ST_HIT && wr_ok && write_turn && wr_hint[group];
+      classes[2] = st == ST_HIT && wr_ok && (write_turn || exempt) && wr_hint[group];
     end else begin
-      classes[2] = st == ST_HIT && read_turn && rd_hint[group];
+      classes[2] = st == ST_HIT && (read_turn || exempt) && rd_hint[group];
     end
     classes[3] = st == ST_CONFLICT;
   endfunction
@@ -509,7 +519,7 @@ module mcp_pc_window
 
       next_sleeping = sleep[e] > 4'd1 || in_post[e] && sleep_valid && sleep_value != '0;
       next_free = live[e] && !next_blocked[e] && !in_read[e] && !in_check[e] && !next_sleeping;
-      ready_classes = classes(state_bc[e], entry_write[e], next_wready[e], entry_bank[e][5:4]);
+      ready_classes = classes(state_bc[e], entry_write[e], next_wready[e], entry_bank[e][5:4], aged_oldest[e]);
       next_ready_probe[e] = next_free && ready_classes[0];
       next_ready_act[e] = next_free && ready_classes[1];
       next_ready_col[e] = next_free && ready_classes[2];
@@ -543,7 +553,7 @@ module mcp_pc_window
         next_sleep[e] = '0;
         next_line_hit[e] = 1'b0;
         next_aged_oldest[e] = 1'b0;
-        ready_classes = classes(new_state, new_write, new_wsent, new_bank[5:4]);
+        ready_classes = classes(new_state, new_write, new_wsent, new_bank[5:4], 1'b0);
         next_ready_probe[e] = !new_blocked && !new_picked && ready_classes[0];
         next_ready_act[e] = !new_blocked && !new_picked && ready_classes[1];
         next_ready_col[e] = !new_blocked && !new_picked && ready_classes[2];
