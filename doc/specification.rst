@@ -137,10 +137,21 @@ Check-and-issue
    most one command per cycle (see Scheduling).
 
 Refresh timer
-   Issues one per-bank refresh every tREFIpb, banks in round-robin order. A
-   core reset returns the order to bank 0, and the first round after it runs
-   at one refresh every tREFIpb / 2 (30 cycles), so that a bank whose turn was
-   near when the reset came is still refreshed within the device's limit.
+   Issues one per-bank refresh every tREFIpb, banks in round-robin order.
+   Like the phase counter, the timer is not reset by ``rst_n``. It is cleared
+   while the link is down, which also sets it after power-up, and the first
+   round after the link comes up starts at bank 0 and runs at one refresh
+   every tREFIpb / 2 (30 cycles), because the chiplet has refreshed in its own
+   order meanwhile. Through a core reset and its start-up the timer keeps its
+   place and goes on counting, and the refreshes owed for that time are sent
+   once the start-up has ended and its PREA is tRP old. A REFPB issued in the
+   8 cycles before a core reset may be lost in the pass and flit registers, so
+   it is owed again and its bank may be refreshed twice. The count stops at 32
+   owed refreshes (1,920 cycles) until the start-up ends. Every bank therefore
+   stays within the device's limit when ``rst_n`` is held low for at most
+   1,100 cycles at a time, which leaves room for the longest start-up (about
+   770 cycles at a LINK_LATENCY of 255), and each start-up is followed by at
+   least 150 cycles of operation before the next core reset.
 
 Write store
    One ``fakeram7_64x256`` holding 32 write lines, two words per line. Lines

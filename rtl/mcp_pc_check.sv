@@ -312,6 +312,7 @@ module mcp_pc_check
   end
 
   logic [1:0] check_group;
+  logic       prea_space;
   logic       act_space;
   logic       rd_space;
   logic       wr_space;
@@ -322,11 +323,12 @@ module mcp_pc_check
   assign phase_sum = tx_phase + rd_return;
   assign rd_phase = phase_sum == g;
 
-  assign act_space = !command_act && !command_prea
+  assign prea_space = !command_prea && at_least(since_prea, T_RP);
+  assign act_space = !command_act
                   && at_least(since_act, T_RRD_S)
                   && at_least(since_act_group[check_group], T_RRD_L)
                   && at_least(act_history[3], T_FAW)
-                  && at_least(since_prea, T_RP);
+                  && prea_space;
   assign rd_space = !command_rd && !command_wr
                  && at_least(since_rd, T_CCD_S)
                  && at_least(since_rd_group[check_group], T_CCD_L)
@@ -471,7 +473,9 @@ module mcp_pc_check
               && wr_space && !age_block && !refresh_block;
   assign go_pre = base && stored_open && precharge_timing
                && (from_entry && !row_hit && check_aged || from_refresh || from_idle && !bank_hits[check_bank]);
-  assign go_ref = base && from_refresh && !stored_open && ok_rp;
+  // a REFPB waits out tRP after PREA as well, because refreshes owed across a core reset are due when
+  // the start-up ends
+  assign go_ref = base && from_refresh && !stored_open && ok_rp && prea_space;
   assign issued = go_act || go_rd || go_wr || go_pre || go_ref;
 
   logic [SLOT_W-1:0] command_next;

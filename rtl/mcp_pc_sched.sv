@@ -322,6 +322,8 @@ module mcp_pc_sched
   mcp_pc_refresh u_refresh (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .tx_phase     (tx_phase),
     .running      (running),
     .refpb_issued (refpb_issued),
     .due          (refresh_due),
