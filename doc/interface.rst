@@ -224,7 +224,9 @@ four consecutive valid bytes, and frames are separated by at least one idle
 cycle. The ring visits the top (station 0), then ``u_chan0`` to ``u_chan3``
 (stations 1 to 4), and returns to ``ring_out_*``. Each station delays the
 bytes by one ``ring_clk`` cycle, so a frame leaves ``ring_out`` five cycles
-after it entered.
+after it entered. A frame whose first byte comes in the second ring cycle
+after ``ring_rst_n`` rises or later is handled, and one that begins earlier is
+dropped whole.
 
 ====== =========================================================================
 Byte   Contents

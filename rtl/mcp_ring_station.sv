@@ -18,6 +18,8 @@ module mcp_ring_station #(
   localparam logic [1:0] OP_READ = 2'b10;
   localparam logic [1:0] OP_RESPONSE = 2'b11;
 
+  logic        drop;
+  logic        take;
   logic [1:0]  position;
   logic        header_write;
   logic        header_read;
@@ -29,9 +31,20 @@ module mcp_ring_station #(
   assign header_write = in_data[2:0] == station && in_data[7:6] == OP_WRITE;
   assign header_read = in_data[2:0] == station && in_data[7:6] == OP_READ;
 
+  // a frame that began before the release is dropped whole. The flag follows in_valid during reset, so
+  // a frame whose first byte comes in the first cycle out of reset is still taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop <= in_valid;
+    else if (!in_valid)
+      drop <= 1'b0;
+  end
+
+  assign take = in_valid && !drop;
+
   // byte position in the frame
   always_ff @(posedge clk) begin
-    if (!rst_n || !in_valid)
+    if (!rst_n || !take)
       position <= 2'd0;
     else
       position <= position + 2'd1;
@@ -45,7 +58,7 @@ module mcp_ring_station #(
       reg_addr <= 8'd0;
       write_high <= 8'd0;
       read_low <= 8'd0;
-    end else if (in_valid) begin
+    end else if (take) begin
       case (position)
         2'd0: begin
           write_hit <= header_write;
@@ -67,8 +80,8 @@ module mcp_ring_station #(
       reg_wr <= 1'b0;
       reg_wdata <= 16'd0;
     end else begin
-      reg_wr <= in_valid && position == 2'd3 && write_hit;
-      if (in_valid && position == 2'd3 && write_hit)
+      reg_wr <= take && position == 2'd3 && write_hit;
+      if (take && position == 2'd3 && write_hit)
         reg_wdata <= {write_high, in_data};
     end
   end
@@ -79,13 +92,13 @@ module mcp_ring_station #(
       out_valid <= 1'b0;
       out_data <= 8'd0;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= take;
       out_data <= in_data;
-      if (in_valid && position == 2'd0 && header_read)
+      if (take && position == 2'd0 && header_read)
         out_data <= {OP_RESPONSE, in_data[5:0]};
-      if (in_valid && position == 2'd2 && read_hit)
+      if (take && position == 2'd2 && read_hit)
         out_data <= reg_rdata[15:8];
-      if (in_valid && position == 2'd3 && read_hit)
+      if (take && position == 2'd3 && read_hit)
         out_data <= read_low;
     end
   end
