@@ -86,9 +86,11 @@ module mcp_chan_ring
   assign mbist_state = {mbist_fail, mbist_pass, mbist_done};
   assign mbist_change = mbist_state != mbist_state_q;
 
+  // the copy resets to a word that the controller never holds (pass with every fail flag), so the cleared
+  // word is sent again after every core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mbist_state_q <= '0;
+      mbist_state_q <= '1;
     end else begin
       mbist_state_q <= mbist_state;
     end
