@@ -1070,6 +1070,7 @@ module mcp_top
     .out_data    (top_ring_out_data),
     .out_valid   (top_ring_out_valid),
     .clk         (top_clk),
+    .rst_n       (unit_rst_n[7]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done),
     .mbist_pass  (mbist_pass),

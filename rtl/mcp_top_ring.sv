@@ -9,6 +9,7 @@ module mcp_top_ring
   output logic       out_valid,
 
   input  logic       clk,
+  input  logic       rst_n,
   output logic       mbist_start,
   input  logic       mbist_done,
   input  logic       mbist_pass,
@@ -23,7 +24,9 @@ module mcp_top_ring
   logic [15:0] reg_rdata;
   logic [15:0] mbist_ctrl;
   logic [6:0]  status_sync;
-  logic        done_seen;
+  logic [6:0]  mbist_state;
+  logic [6:0]  mbist_state_q;
+  logic        mbist_change;
 
   mcp_ring_station #(
     .STATION (3'd0)
@@ -53,7 +56,7 @@ module mcp_top_ring
     case (reg_addr)
       REG_STATION_ID:   reg_rdata = TOP_STATION_ID;
       REG_MBIST_CTRL:   reg_rdata = mbist_ctrl;
-      REG_MBIST_STATUS: reg_rdata = {3'd0, status_sync[6:2], 6'd0, status_sync[1], done_seen};
+      REG_MBIST_STATUS: reg_rdata = {3'd0, status_sync[6:2], 6'd0, status_sync[1:0]};
       default:          reg_rdata = 16'd0;
     endcase
   end
@@ -67,21 +70,32 @@ module mcp_top_ring
     .q   (mbist_start)
   );
 
-  mcp_sync #(
+  // status into the ring domain, as one word
+  assign mbist_state = {mbist_fail, mbist_pass, mbist_done};
+  assign mbist_change = mbist_state != mbist_state_q;
+
+  // the copy resets to a word that the controller never holds (pass with every fail flag), so the cleared
+  // word is sent again after every core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mbist_state_q <= '1;
+    else
+      mbist_state_q <= mbist_state;
+  end
+
+  mcp_setting_sync #(
     .W (7)
   ) u_status_sync (
-    .clk (ring_clk),
-    .d   ({mbist_fail, mbist_pass, mbist_done}),
-    .q   (status_sync)
+    .src_clk    (clk),
+    .src_rst_n  (rst_n),
+    .src_value  (mbist_state),
+    .src_update (mbist_change),
+    .dst_clk    (ring_clk),
+    .dst_rst_n  (ring_rst_n),
+    .dst_value  (status_sync),
+    // verilator lint_off PINCONNECTEMPTY
+    .dst_valid  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
-
-  // done is shown one ring cycle after its synchronizer, when pass and the fail flags,
-  // which settle no later than done, have crossed as well.
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n)
-      done_seen <= 1'b0;
-    else
-      done_seen <= status_sync[0];
-  end
 
 endmodule

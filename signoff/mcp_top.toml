@@ -68,8 +68,14 @@ reason = "both resets assert asynchronously at the pins and are released through
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_top_ring.mbist_ctrl[0]*", "u_mbist.done*", "u_mbist.pass*", "u_mbist.fail*"]
-reason = "memory test start and status are single bits, each through two flops, and pass and fail settle no later than done"
+from = ["u_top_ring.mbist_ctrl[0]*", "u_top_ring.u_status_sync.req*", "u_top_ring.u_status_sync.ack*",
+        "u_top_ring.u_status_sync.want*"]
+reason = "single control bits between the ring and core clocks, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring.u_status_sync.held*"]
+reason = "the status word stays stable while its request is high, and the ring side loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "static"
