@@ -45,9 +45,15 @@ set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
 # test enables
-# they switch only between test steps, so they are bounded to half a shift period instead of a core budget
-set_max_delay -ignore_clock_latency 2500 -from [get_ports {scan_en mbist_en}]
-set_false_path -hold -from [get_ports {scan_en mbist_en}]
+# scan_en switches only between test steps, so it is bounded to half a shift period instead of a core budget
+set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# mbist_en may change with the core clock running and goes only into two-flop synchronizers, so its wire
+# keeps the same bound and has no hold relation to a clock. the release that follows is timed from the
+# last stage like any core path
+set_max_delay -ignore_clock_latency 2500 -from [get_ports mbist_en]
+set_false_path -hold -from [get_ports mbist_en]
 
 # scan chain ends
 # outside shift mode the chains carry no test data, so their ports are bounded to the half shift period

@@ -119,6 +119,7 @@ module mcp_channel
   logic                 own_wfield_valid;
   logic [318:0]         own_wfield;
 
+  logic                 mbist_on;
   logic                 mbist_start;
   logic                 mbist_done;
   logic                 mbist_pass;
@@ -144,8 +145,15 @@ module mcp_channel
     core_rst_n <= rst_n;
   end
 
-  // pseudo-channels held in reset during memory test
-  assign pc_rst_n = core_rst_n && !mbist_en;
+  // pseudo-channels held in reset during memory test. mbist_en may fall with the clock running, so it is
+  // synchronized before it releases them.
+  mcp_sync u_mbist_en_sync (
+    .clk (clk),
+    .d   (mbist_en),
+    .q   (mbist_on)
+  );
+
+  assign pc_rst_n = core_rst_n && !mbist_on;
 
   assign scan_out = 8'd0;
 
@@ -324,7 +332,7 @@ module mcp_channel
   ) u_mbist (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .en        (mbist_en),
+    .en        (mbist_on),
     .start     (mbist_start),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy      (),

@@ -332,12 +332,12 @@ module mcp_top
     .rst_n_out (ring_rst_sync_n)
   );
 
-  always_ff @(posedge top_clk) begin
-    if (!unit_rst_n[7])
-      mbist_en_q <= 1'b0;
-    else
-      mbist_en_q <= mbist_en;
-  end
+  // mbist_en may change with the core clock running, so it is synchronized like a reset
+  mcp_sync u_mbist_en_sync (
+    .clk (top_clk),
+    .d   (mbist_en),
+    .q   (mbist_en_q)
+  );
 
   // axi port
   mcp_axi_port u_axi_port (
