@@ -269,10 +269,11 @@ and leaves the core copies as they were, so both registers must be written
 again before the next core reset.
 
 An MBIST run takes 8,964 core cycles in a partition and 12,804 in the top.
-MBIST_STATUS done stays set until the next start or core reset. A read frame
-shows the new run when its first byte comes four or more ring cycles after the
-last byte of the start frame, which with one idle cycle between frames is the
-second frame behind it. The register
+MBIST_STATUS done stays set until the next start or core reset. When the start
+frame begins 20 or more ring cycles after a ring reset ends, a read frame shows
+the new run if its first byte comes four or more ring cycles after the start
+frame's last byte, which with one idle cycle between frames is the second frame
+behind the start. The register
 shows the core-domain MBIST controller, which a ring reset alone does not
 touch, so within 20 ring cycles after a ring reset ends it reads the
 controller's state again. Clearing ``mbist_en`` aborts a run. Fail bit 8 + i names macro i:
