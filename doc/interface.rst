@@ -228,7 +228,9 @@ four consecutive valid bytes, and frames are separated by at least one idle
 cycle. The ring visits the top (station 0), then ``u_chan0`` to ``u_chan3``
 (stations 1 to 4), and returns to ``ring_out_*``. Each station delays the
 bytes by one ``ring_clk`` cycle, so a frame leaves ``ring_out`` five cycles
-after it entered.
+after it entered. A frame whose first byte comes in the second ring cycle
+after ``ring_rst_n`` rises or later is handled, and one that begins earlier is
+dropped whole.
 
 ====== =========================================================================
 Byte   Contents
@@ -275,7 +277,11 @@ again before the next core reset.
 
 An MBIST run takes 8,964 core cycles in a partition (4,484 at
 ``PCS_PER_CHANNEL`` = 1) and 12,804 in the top.
-MBIST_STATUS done stays set until the next start or core reset. The register
+MBIST_STATUS done stays set until the next start or core reset. When the start
+frame begins 20 or more ring cycles after a ring reset ends, a read frame shows
+the new run if its first byte comes four or more ring cycles after the start
+frame's last byte, which with one idle cycle between frames is the second frame
+behind the start. The register
 shows the core-domain MBIST controller, which a ring reset alone does not
 touch, so within 20 ring cycles after a ring reset ends it reads the
 controller's state again. Clearing ``mbist_en`` aborts a run. Fail bit 8 + i names macro i:

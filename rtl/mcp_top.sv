@@ -333,12 +333,12 @@ module mcp_top
     .rst_n_out (ring_rst_sync_n)
   );
 
-  always_ff @(posedge top_clk) begin
-    if (!unit_rst_n[7])
-      mbist_en_q <= 1'b0;
-    else
-      mbist_en_q <= mbist_en;
-  end
+  // mbist_en may change with the core clock running, so it is synchronized like a reset
+  mcp_sync u_mbist_en_sync (
+    .clk (top_clk),
+    .d   (mbist_en),
+    .q   (mbist_en_q)
+  );
 
   // axi port
   mcp_axi_port u_axi_port (
@@ -1073,6 +1073,7 @@ module mcp_top
     .out_data    (top_ring_out_data),
     .out_valid   (top_ring_out_valid),
     .clk         (top_clk),
+    .rst_n       (unit_rst_n[7]),
     .mbist_start (mbist_start),
     .mbist_done  (mbist_done),
     .mbist_pass  (mbist_pass),
