@@ -169,7 +169,7 @@ Slot tracker
 
 Each partition also has chain pass registers, a ring station and an MBIST
 controller for its 8 macros. It takes its resets from the top, already
-synchronized.
+synchronized, and synchronizes ``mbist_en`` itself.
 
 Every macro sits behind a wrapper that also carries its BIST port. The kit
 ships LEF and typical-only Liberty for the macros but no usable simulation
