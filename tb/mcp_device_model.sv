@@ -112,6 +112,8 @@ class mcp_device_model;
   int         chained_lines;
   int         padded_lines;
   int         refpb_count[8];
+  longint     refpb_log_cycle[8][$];
+  int         refpb_log_bank[8][$];
 
   // column commands per line, and the cycle of the latest
   int         rd_issued[int];
@@ -397,6 +399,8 @@ class mcp_device_model;
         refpb_cycle[g] = cycle;
         refpb_bank[g] = bank;
         refpb_count[g]++;
+        refpb_log_cycle[g].push_back(cycle);
+        refpb_log_bank[g].push_back(bank);
         refreshes++;
       end
 

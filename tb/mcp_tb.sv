@@ -1241,10 +1241,10 @@ module mcp_tb;
 
   function void log_refreshes();
     for (int g = 0; g < 8; g++)
-      if (device.refpb_count[g] != refpb_logged[g]) begin
-        refpb_logged[g] = device.refpb_count[g];
-        refpb_banks[g].push_back(device.refpb_bank[g]);
-        refpb_cycles[g].push_back(device.refpb_cycle[g]);
+      while (refpb_logged[g] < device.refpb_log_cycle[g].size()) begin
+        refpb_banks[g].push_back(device.refpb_log_bank[g][refpb_logged[g]]);
+        refpb_cycles[g].push_back(device.refpb_log_cycle[g][refpb_logged[g]]);
+        refpb_logged[g]++;
       end
   endfunction
 
@@ -1315,10 +1315,10 @@ module mcp_tb;
         fail($sformatf("pc %0d: bank %0d was refreshed %0d cycles before the reset, not a round", g, ROUND - 1, waited));
     end
 
+    refpb_logged = device.refpb_count;
     wait_startup(release_cycle);
     for (int g = 0; g < 8; g++) begin
       startup[g] = device.prea_cycle[g];
-      refpb_logged[g] = device.refpb_count[g];
       refpb_banks[g].delete();
       refpb_cycles[g].delete();
     end
@@ -1334,10 +1334,11 @@ module mcp_tb;
       cycles(1);
       log_refreshes();
       for (int g = 0; g < 8; g++)
-        if (refpb_cycles[g].size() > 0 && next_refpb[g][refpb_banks[g][$]] == mcp_device_model::NEVER) begin
-          next_refpb[g][refpb_banks[g][$]] = refpb_cycles[g][$] + device.link_latency[g / 2];
-          banks_left--;
-        end
+        foreach (refpb_cycles[g][i])
+          if (next_refpb[g][refpb_banks[g][i]] == mcp_device_model::NEVER) begin
+            next_refpb[g][refpb_banks[g][i]] = refpb_cycles[g][i] + device.link_latency[g / 2];
+            banks_left--;
+          end
     end
     gen_on = 0;
     if (banks_left > 0)
