@@ -474,7 +474,7 @@ module mcp_tb;
   endtask
 
   // cycle of the numbered REFPB (from 1) that the refresh timer owes, counted from the PREA of the start-up that
-  // followed a core reset
+  // followed the rise of d2d_link_up
   function automatic longint refresh_tick(longint startup, int number);
     if (number <= 64)
       return startup + number * (mcp_device_model::T_REFIPB / 2);
@@ -1234,166 +1234,180 @@ module mcp_tb;
     drain(4000);
   endtask
 
-  // REFPB seen by the device
-  int     refpb_logged[8];
-  int     refpb_banks[8][$];
-  longint refpb_cycles[8][$];
-
-  function void log_refreshes();
-    for (int g = 0; g < 8; g++)
-      while (refpb_logged[g] < device.refpb_log_cycle[g].size()) begin
-        refpb_banks[g].push_back(device.refpb_log_bank[g][refpb_logged[g]]);
-        refpb_cycles[g].push_back(device.refpb_log_cycle[g][refpb_logged[g]]);
-        refpb_logged[g]++;
-      end
-  endfunction
-
-  // a core reset a few cycles before bank 63 has its turn in the second round, when it has waited a whole round.
-  // the order then starts again at bank 0, so bank 63 comes last and waits longest across the reset.
-  task automatic run_refresh_reset();
+  // refresh across a core reset, with rst_n low for the given cycles. A lead of 0 or more lets rst_n fall that many
+  // cycles before the next REFPB of pseudo-channel aim is due at the ports, so that it is caught in the pass and flit
+  // registers. Otherwise rst_n falls half a tREFIpb after it.
+  task automatic refresh_reset(int low, int lead, int aim);
     localparam int ROUND = 64;
-    localparam int STEADY = 20;
-    localparam int LEAD = 4;
+    localparam int FLIGHT = 8;
+    localparam int SAMPLES = 16;
+    localparam int STEADY = 10;
+    int     last_before[8];
+    longint tick_before[8];
+    longint refreshed_before[8][ROUND];
+    longint refreshed_after[8][ROUND];
+    int     banks_left;
     longint due_cycle;
     longint release_cycle;
-    longint startup[8];
-    longint last_refpb[8][ROUND];
-    longint next_refpb[8][ROUND];
-    int     fewest;
-    int     banks_left;
+    longint all_done;
     longint run_end;
     longint worst;
     int     worst_pc;
     int     worst_bank;
 
-    fill_pool(64);
-    gen_rate = 600;
-    gen_pool_percent = 40;
-    gen_ids = 32;
+    // order half a round away from bank 0, where a restart would show
     gen_on = 1;
-    refpb_logged = device.refpb_count;
-
-    // up to bank 62 of the second round
-    fewest = 0;
-    while (fewest < 2 * ROUND - 1) begin
+    while (device.refpb_bank[0] < 16 || device.refpb_bank[0] >= 48)
       cycles(1);
-      log_refreshes();
-      fewest = refpb_cycles[0].size();
-      for (int g = 1; g < 8; g++)
-        if (refpb_cycles[g].size() < fewest)
-          fewest = refpb_cycles[g].size();
-    end
 
-    // next REFPB from the earliest of the last 16, since a REFPB can be late but never early
+    // next tick of the timer from the earliest of the last REFPBs, since a REFPB can be late but never early
     due_cycle = mcp_device_model::FOREVER;
-    for (int g = 0; g < 8; g++) begin
-      int count;
-      count = refpb_cycles[g].size();
-      for (int i = count - 16; i < count; i++)
-        if (refpb_cycles[g][i] + (count - i) * mcp_device_model::T_REFIPB < due_cycle)
-          due_cycle = refpb_cycles[g][i] + (count - i) * mcp_device_model::T_REFIPB;
-    end
-    while (cycle < due_cycle - LEAD)
+    for (int i = device.refpb_log_cycle[aim].size() - SAMPLES; i < device.refpb_log_cycle[aim].size(); i++)
+      if (device.refpb_log_cycle[aim][i] + (device.refpb_log_cycle[aim].size() - i) * mcp_device_model::T_REFIPB <
+          due_cycle)
+        due_cycle = device.refpb_log_cycle[aim][i] + (device.refpb_log_cycle[aim].size() - i) *
+                    mcp_device_model::T_REFIPB;
+    if (lead < 0)
+      due_cycle += mcp_device_model::T_REFIPB / 2;
+    else
+      due_cycle -= lead;
+    while (cycle < due_cycle)
       cycles(1);
+
+    // arrivals up to the cycle in which rst_n fell
     gen_on = 0;
     core_reset_assert();
-    cycles(16);
+    cycles(1);
+    for (int g = 0; g < 8; g++)
+      for (int b = 0; b < ROUND; b++) begin
+        refreshed_before[g][b] = device.t_refpb[g][b] > device.refresh_base[g][b] ? device.t_refpb[g][b] :
+                                 device.refresh_base[g][b];
+        refreshed_after[g][b] = mcp_device_model::NEVER;
+      end
+    cycles(low - 1);
     core_reset_release();
     release_cycle = cycle;
-
-    // bank 63 still waiting
-    for (int g = 0; g < 8; g++) begin
-      longint waited;
-      for (int b = 0; b < ROUND; b++) begin
-        last_refpb[g][b] = device.t_refpb[g][b];
-        next_refpb[g][b] = mcp_device_model::NEVER;
-      end
-      waited = reset_cycle + device.link_latency[g / 2] - last_refpb[g][ROUND - 1];
-      $display("pc %0d: bank %0d had waited %0d cycles for REFPB when rst_n fell in cycle %0d", g, ROUND - 1, waited,
-               reset_cycle);
-      if (waited < (ROUND - 1) * mcp_device_model::T_REFIPB)
-        fail($sformatf("pc %0d: bank %0d was refreshed %0d cycles before the reset, not a round", g, ROUND - 1, waited));
-    end
-
-    refpb_logged = device.refpb_count;
     wait_startup(release_cycle);
-    for (int g = 0; g < 8; g++) begin
-      startup[g] = device.prea_cycle[g];
-      refpb_banks[g].delete();
-      refpb_cycles[g].delete();
-    end
     gen_on = 1;
 
-    // every bank once more, then a steady stretch
-    run_end = 0;
+    // last REFPB before the reset, and the tick it stood for
+    for (int g = 0; g < 8; g++) begin
+      last_before[g] = -1;
+      tick_before[g] = mcp_device_model::FOREVER;
+      if (!mcp_device_model::pc_used(g))
+        continue;
+      for (int i = 0; i < device.refpb_log_cycle[g].size() && device.refpb_log_cycle[g][i] <= reset_cycle; i++)
+        last_before[g] = i;
+      for (int i = last_before[g] - SAMPLES + 1; i <= last_before[g]; i++)
+        if (device.refpb_log_cycle[g][i] + (last_before[g] - i) * mcp_device_model::T_REFIPB < tick_before[g])
+          tick_before[g] = device.refpb_log_cycle[g][i] + (last_before[g] - i) * mcp_device_model::T_REFIPB;
+    end
+
+    // every bank once after the reset, then a steady stretch
+    banks_left = 0;
     for (int g = 0; g < 8; g++)
-      if (refresh_tick(startup[g], ROUND + STEADY) + mcp_device_model::T_REFIPB / 2 > run_end)
-        run_end = refresh_tick(startup[g], ROUND + STEADY) + mcp_device_model::T_REFIPB / 2;
-    banks_left = 8 * ROUND;
-    while ((banks_left > 0 || cycle < run_end) && cycle - release_cycle < 2 * ROUND * mcp_device_model::T_REFIPB) begin
+      if (mcp_device_model::pc_used(g))
+        banks_left += ROUND;
+    all_done = mcp_device_model::FOREVER;
+    run_end = mcp_device_model::FOREVER;
+    while (cycle < run_end && cycle < reset_cycle + mcp_device_model::REFRESH_LIMIT + 200) begin
       cycles(1);
-      log_refreshes();
       for (int g = 0; g < 8; g++)
-        foreach (refpb_cycles[g][i])
-          if (next_refpb[g][refpb_banks[g][i]] == mcp_device_model::NEVER) begin
-            next_refpb[g][refpb_banks[g][i]] = refpb_cycles[g][i] + device.link_latency[g / 2];
+        for (int i = last_before[g] + 1; mcp_device_model::pc_used(g) && i < device.refpb_log_cycle[g].size(); i++)
+          if (refreshed_after[g][device.refpb_log_bank[g][i]] == mcp_device_model::NEVER) begin
+            refreshed_after[g][device.refpb_log_bank[g][i]] = device.refpb_log_cycle[g][i] +
+                                                               device.link_latency[g / 2];
             banks_left--;
           end
+      if (banks_left == 0 && all_done == mcp_device_model::FOREVER) begin
+        all_done = cycle;
+        run_end = cycle + STEADY * mcp_device_model::T_REFIPB;
+      end
     end
     gen_on = 0;
     if (banks_left > 0)
-      fail($sformatf("%0d banks not refreshed %0d cycles after the reset", banks_left, cycle - release_cycle));
+      fail($sformatf("%0d banks not refreshed in the %0d cycles after rst_n fell", banks_left, cycle - reset_cycle));
 
-    // longest wait across the reset
+    // longest wait across the reset, in device time
     worst = 0;
     worst_pc = 0;
     worst_bank = 0;
     for (int g = 0; g < 8; g++)
-      for (int b = 0; b < ROUND; b++)
-        if (next_refpb[g][b] != mcp_device_model::NEVER && next_refpb[g][b] - last_refpb[g][b] > worst) begin
-          worst = next_refpb[g][b] - last_refpb[g][b];
+      for (int b = 0; mcp_device_model::pc_used(g) && b < ROUND; b++) begin
+        longint waited;
+        waited = (refreshed_after[g][b] == mcp_device_model::NEVER ? cycle + device.link_latency[g / 2] :
+                  refreshed_after[g][b]) - refreshed_before[g][b];
+        if (waited > worst) begin
+          worst = waited;
           worst_pc = g;
           worst_bank = b;
         end
-    $display("longest wait for REFPB across the reset: %0d cycles, pc %0d bank %0d, limit %0d", worst, worst_pc,
-             worst_bank, mcp_device_model::REFRESH_LIMIT);
-    if (worst > mcp_device_model::REFRESH_LIMIT)
-      fail($sformatf("pc %0d bank %0d went %0d cycles without REFPB across the reset", worst_pc, worst_bank, worst));
-
-    // first round in bank order at tREFIpb / 2, then tREFIpb, give or take one REFPB at each end
-    for (int g = 0; g < 8; g++) begin
-      longint round_end;
-      longint steady_end;
-      int     first_round;
-      int     steady;
-      int     expected;
-      int     out_of_order;
-      round_end = refresh_tick(startup[g], ROUND) + mcp_device_model::T_REFIPB / 2;
-      steady_end = refresh_tick(startup[g], ROUND + STEADY) + mcp_device_model::T_REFIPB / 2;
-      first_round = 0;
-      steady = 0;
-      out_of_order = 0;
-      for (int i = 0; i < refpb_cycles[g].size(); i++) begin
-        if (refpb_cycles[g][i] < round_end)
-          first_round++;
-        else if (refpb_cycles[g][i] < steady_end)
-          steady++;
-        if (i < ROUND && refpb_banks[g][i] != i)
-          out_of_order++;
       end
-      $display("pc %0d: %0d REFPB in the first round, %0d in the %0d cycles after it", g, first_round, steady,
-               steady_end - round_end);
-      expected = refreshes_expected(startup[g], startup[g], round_end);
-      if (first_round < expected - 1 || first_round > expected + 1)
-        fail($sformatf("pc %0d sent %0d REFPB in the %0d cycles of the first round, the refresh timer owes %0d", g,
-                       first_round, round_end - startup[g], expected));
-      expected = refreshes_expected(startup[g], round_end, steady_end);
-      if (steady < expected - 1 || steady > expected + 1)
-        fail($sformatf("pc %0d sent %0d REFPB in the %0d cycles after the first round, the refresh timer owes %0d", g,
-                       steady, steady_end - round_end, expected));
+    $display("rst_n low for %0d cycles from cycle %0d: longest wait for REFPB %0d cycles at pc %0d bank %0d, limit %0d",
+             low, reset_cycle, worst, worst_pc, worst_bank, mcp_device_model::REFRESH_LIMIT);
+    if (worst > mcp_device_model::REFRESH_LIMIT)
+      fail($sformatf("pc %0d bank %0d went %0d cycles without REFPB across a core reset of %0d cycles", worst_pc,
+                     worst_bank, worst, low));
+
+    for (int g = 0; g < 8; g++) begin
+      int     stood;
+      int     first;
+      int     repeated;
+      int     sent;
+      int     owed;
+      int     out_of_order;
+      longint first_cycle;
+
+      if (!mcp_device_model::pc_used(g))
+        continue;
+      stood = device.refpb_log_bank[g][last_before[g]];
+      first = last_before[g] + 1;
+      if (first >= device.refpb_log_cycle[g].size()) begin
+        fail($sformatf("pc %0d: no REFPB in the %0d cycles after rst_n fell", g, cycle - reset_cycle));
+        continue;
+      end
+      first_cycle = device.refpb_log_cycle[g][first];
+
+      // owed refreshes wait for the start-up and then tRP after its PREA
+      if (first_cycle < device.prea_cycle[g] + mcp_device_model::T_RP)
+        fail($sformatf("pc %0d: first REFPB after rst_n fell in cycle %0d, %0d cycles after the start-up's PREA", g,
+                       first_cycle, first_cycle - device.prea_cycle[g]));
+
+      // the order goes on from where it stood. A REFPB that left in the last cycles before the reset may come again.
+      repeated = 0;
+      for (int i = last_before[g]; i >= 0 && device.refpb_log_cycle[g][i] >= reset_cycle - FLIGHT; i--)
+        if (device.refpb_log_bank[g][first] == device.refpb_log_bank[g][i])
+          repeated = last_before[g] - i + 1;
+      out_of_order = 0;
+      for (int i = first; i < device.refpb_log_bank[g].size(); i++)
+        if (device.refpb_log_bank[g][i] != (stood + 1 - repeated + ROUND + i - first) % ROUND)
+          out_of_order++;
+
+      // the timer goes on counting through the reset, give or take one REFPB at the end
+      sent = device.refpb_log_cycle[g].size() - first;
+      owed = int'((cycle - tick_before[g]) / mcp_device_model::T_REFIPB) + repeated;
+      $display("pc %0d: bank %0d in cycle %0d, then bank %0d in cycle %0d, PREA + %0d, %0d REFPB by cycle %0d, %0d owed",
+               g, stood, device.refpb_log_cycle[g][last_before[g]], device.refpb_log_bank[g][first], first_cycle,
+               first_cycle - device.prea_cycle[g], sent, cycle, owed);
       if (out_of_order > 0)
-        fail($sformatf("pc %0d: %0d of the first %0d REFPB after the reset out of bank order", g, out_of_order, ROUND));
+        fail($sformatf("pc %0d: %0d of %0d REFPB after the reset out of order, which stood at bank %0d in cycle %0d",
+                       g, out_of_order, sent, stood, device.refpb_log_cycle[g][last_before[g]]));
+      if (sent < owed - 1 || sent > owed + 1)
+        fail($sformatf("pc %0d sent %0d REFPB in the %0d cycles from its last before the reset, the refresh timer owes %0d",
+                       g, sent, cycle - device.refpb_log_cycle[g][last_before[g]], owed));
     end
+  endtask
+
+  // short resets that catch a REFPB on its way out of a near and of a far partition, then one as long as the
+  // specification allows
+  task automatic run_refresh_reset();
+    fill_pool(64);
+    gen_rate = 600;
+    gen_pool_percent = 40;
+    gen_ids = 32;
+    refresh_reset(16, 2, 2);
+    refresh_reset(16, 2, 0);
+    refresh_reset(1100, -1, 0);
     drain(4000);
   endtask
 
@@ -1749,10 +1763,6 @@ module mcp_tb;
       "linkdrop": run_linkdrop();
       "core_reset": begin
         run_core_reset();
-
-        // the refresh run counts REFPB from bank 0 of the first round, which only a core reset restarts
-        core_reset(16);
-        wait_startup(cycle);
         run_refresh_reset();
       end
       "ring_reset": run_ring_reset();
