@@ -159,9 +159,9 @@ Refresh timer
    least 150 cycles of operation before the next core reset.
 
 Write store
-   One ``fakeram7_64x256`` holding 32 write lines, two words per line. A B is
-   sent once its WR has reached the device and the older lines of its ID have
-   had theirs. Lines are taken and freed in arrival order.
+   One ``fakeram7_64x256`` holding 32 write lines, two words per line. Lines
+   are taken in arrival order and freed when their B is sent, so the line
+   index also orders the write responses.
 
 Slot tracker
    One ``fakeram_256x128`` holding 64 read slots of one line. A slot is

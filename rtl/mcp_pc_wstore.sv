@@ -62,19 +62,6 @@ module mcp_pc_wstore
   logic              avail;
 
   logic [ID_W-1:0]   line_id [LINES];
-  logic [LINES-1:0]  line_open;
-  logic [LINES-1:0]  line_last;
-  logic [LINES-1:0]  line_behind;
-  logic [4:0]        line_ahead [LINES];
-  logic [LINES-1:0]  same_id;
-  logic              id_open;
-  logic [4:0]        id_line;
-  logic [LINES-1:0]  b_ready;
-  logic [LINES-1:0]  b_upper;
-  logic              b_any;
-  logic [4:0]        b_pick;
-  logic [4:0]        b_line;
-  logic              free_step;
   logic [LINES-1:0]  line_done;
   logic [LINES-1:0]  line_err;
   logic [LINES-1:0]  line_sent;
@@ -174,76 +161,7 @@ module mcp_pc_wstore
     end
   end
 
-  // write responses in order per id
-  // a line waits for the B of the youngest open line of its id, found at insert. lines are
-  // still freed in arrival order, once their B has gone, so the store credit can lag the B.
-  for (genvar i = 0; i < LINES; i++) begin : g_same_id
-    assign same_id[i] = line_open[i] && line_last[i] && line_id[i] == ins_id;
-  end
-
-  always_comb begin
-    id_open = 1'b0;
-    id_line = '0;
-    for (int i = 0; i < LINES; i++) begin
-      if (same_id[i]) begin
-        id_open = 1'b1;
-        id_line = 5'(i);
-      end
-    end
-  end
-
-  // the oldest ready line goes first, which is the first one at or above the free pointer
-  // and otherwise the first one below it
-  assign b_ready = line_open & line_done & ~line_behind;
-  assign b_upper = b_ready & ({LINES{1'b1}} << bhead[4:0]);
-
-  always_comb begin
-    b_any = 1'b0;
-    b_pick = '0;
-    for (int i = LINES - 1; i >= 0; i--) begin
-      if (b_ready[i]) begin
-        b_any = 1'b1;
-        b_pick = 5'(i);
-      end
-    end
-    for (int i = LINES - 1; i >= 0; i--) begin
-      if (b_upper[i])
-        b_pick = 5'(i);
-    end
-  end
-
-  assign free_step = bhead != alloc && !line_open[bhead[4:0]];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_open <= '0;
-      line_last <= '0;
-      line_behind <= '0;
-    end else begin
-      for (int i = 0; i < LINES; i++) begin
-        if (b_take && line_behind[i] && line_ahead[i] == b_line)
-          line_behind[i] <= 1'b0;
-      end
-      if (b_take) begin
-        line_open[b_line] <= 1'b0;
-        line_last[b_line] <= 1'b0;
-      end
-      if (ins_valid) begin
-        line_open[alloc[4:0]] <= 1'b1;
-        line_last[alloc[4:0]] <= 1'b1;
-        line_behind[alloc[4:0]] <= id_open && !(b_take && b_line == id_line);
-        if (id_open)
-          line_last[id_line] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ins_valid)
-      line_ahead[alloc[4:0]] <= id_line;
-  end
-
-  // line state
+  // line state and write responses in arrival order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc <= 6'd0;
@@ -254,13 +172,10 @@ module mcp_pc_wstore
       b_valid <= 1'b0;
       b_id <= '0;
       b_resp <= RESP_OKAY;
-      b_line <= '0;
       wr_credit <= 1'b0;
     end else begin
       alloc <= alloc_next;
-      wr_credit <= free_step;
-      if (free_step)
-        bhead <= bhead + 6'd1;
+      wr_credit <= b_take;
 
       // a WR still on the link when it drops may be lost
       if (!link_up) begin
@@ -289,11 +204,11 @@ module mcp_pc_wstore
       end
       if (b_take) begin
         b_valid <= 1'b0;
-      end else if (!b_valid && b_any) begin
+        bhead <= bhead + 6'd1;
+      end else if (!b_valid && bhead != alloc && line_done[bhead[4:0]]) begin
         b_valid <= 1'b1;
-        b_id <= line_id[b_pick];
-        b_resp <= line_err[b_pick] ? RESP_SLVERR : RESP_OKAY;
-        b_line <= b_pick;
+        b_id <= line_id[bhead[4:0]];
+        b_resp <= line_err[bhead[4:0]] ? RESP_SLVERR : RESP_OKAY;
       end
     end
   end
