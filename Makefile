@@ -15,7 +15,7 @@ $(shell mkdir -p $(BUILD))
 .PHONY: test function early flow-slack route-check signoff clean
 
 # what every landing runs: both levels through routing and repair, with their checks
-test: function route-mcp_channel route-mcp_top layout-check chains early route-check flow-slack
+test: function bench-regress route-mcp_channel route-mcp_top layout-check chains early route-check flow-slack
 
 # lock, design, bench and coverage of the sign-off command at both levels, with the bench goals and mutants at the top
 FUNCTION_CHECKS_mcp_top := lock,design,bench,goals,coverage,mutants

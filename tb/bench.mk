@@ -67,3 +67,12 @@ xcheck:
 		&& $(call bench_verdict,$(BENCH_DIR)/xcheck.log) \
 		|| { grep 'BENCH\|rror' $(BENCH_DIR)/xcheck.log | head -20; echo "xcheck failed, log in $(BENCH_DIR)/xcheck.log"; exit 1; }
 	@echo "xcheck passed"
+
+# every run at both sizes except the runs that miss their figure, which the README lists as open
+BENCH_MISSES ?= throughput
+
+.PHONY: bench-regress
+bench-regress: $(BENCH_DIR)/verilated/mcp_tb $(BENCH_PCS1_DIR)/verilated/mcp_tb
+	$(call bench_runs,$(BENCH_DIR),$(filter-out $(BENCH_MISSES),$(BENCH_RUNS)))
+	$(call bench_runs,$(BENCH_PCS1_DIR),$(filter-out $(BENCH_MISSES),$(BENCH_PCS1_RUNS)))
+
