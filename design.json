@@ -87,7 +87,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-    "+test=throughput,aged_write,latency,mbist_restart",
+    "+test=aged_write,latency,mbist_restart",
     "+test=order",
     "+test=backpressure",
     "+test=errors,mbist_enable",

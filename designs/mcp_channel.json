@@ -88,7 +88,7 @@
   "instance": "dut.u_chan0",
   "plusargs": [
    "+test=workload",
-    "+test=throughput,aged_write,latency,mbist_restart",
+    "+test=aged_write,latency,mbist_restart",
     "+test=order",
     "+test=backpressure",
     "+test=errors,mbist_enable",

@@ -73,11 +73,6 @@ from = ["u_ring.u_settings_sync.held*", "u_ring.u_status_sync.held*"]
 reason = "each word stays stable while its request is high, and the other side loads it only on the synchronized request"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "outside pin that may change with the core clock running, taken through two flops before it reaches the pseudo-channels' reset and the controller"
-
-[[crossing]]
 scheme = "static"
 from = ["chan_id"]
 reason = "strap tied at the top, constant once power is up"

@@ -78,11 +78,6 @@ from = ["u_top_ring.u_status_sync.held*"]
 reason = "the status word stays stable while its request is high, and the ring side loads it only on the synchronized request"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "outside pin that may change with the core clock running, taken through two flops by the top and by each partition"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 reason = "the tester holds the scan inputs outside shift mode, where the chains carry no data"
