@@ -88,7 +88,28 @@ proc pad_hold {pin master} {
 
 set hold_mend_count 0
 
-proc mend_windows {ports setup_margin hold_margin rounds} {
+# A window end short of setup whose data path has no buffer left to change can take a later clock where its
+# hold and the paths it launches leave room: one SLVT buffer between its leaf net and its clock pin.
+proc launch_slack {end} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc delay_clock {end} {
+  set name window_clock_[incr ::window_clock_count]
+  set clock_pin [get_pins [get_full_name [get_cells -of_objects $end]]/CLK]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $clock_pin -buffer_name $name -net_name ${name}_net
+}
+
+set window_clock_count 0
+
+proc mend_windows {ports setup_margin hold_margin rounds {clock_room 0}} {
   set fast BUFx2_ASAP7_75t_SL
   set slow BUFx4_ASAP7_75t_SL
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -123,6 +144,9 @@ proc mend_windows {ports setup_margin hold_margin rounds} {
         if {[get_cells -quiet $name] eq ""} {
           incr removed
         }
+      } elseif {$clock_room > 0 && $setup < $setup_margin && $hold > $hold_margin + 15 && [launch_slack $end] > $clock_room} {
+        delay_clock $end
+        incr resized
       }
     }
     puts "receive windows, round $round: $short ends short of a margin, $padded padded, $resized resized, $removed unbuffered"
@@ -189,6 +213,29 @@ global_route -end_incremental
 set drc_report [file join $report_dir 5_eco_drc.rpt]
 detailed_route -output_drc $drc_report {*}[tool_options detailed_route]
 route_again $drc_report $route_rounds
+
+# routed mend
+# Routing moves window and hold ends by a few ps, and sign-off's extraction by a few more (R25: the top's
+# d2d_link_up register -2.1 ps of shift hold at FF, and window ends -1.0 ps of setup at SS in the flow and
+# -6.2 ps in sign-off). Where a level sets routed_mend_rounds, the routed layout is extracted again, the ends
+# short of the level's routed margins are mended as above, and only the touched nets are routed again.
+if {[info exists routed_mend_rounds]} {
+  for {set round 1} {$round <= $routed_mend_rounds} {incr round} {
+    extract_and_read [file join $build_dir 5_eco_mend.spef]
+    read_mode_constraints
+    set before [llength [get_cells -quiet -hierarchical hold_mend_*]]
+    global_route -start_incremental
+    set_dont_use $other_buffers
+    mend_windows $window_ports $routed_setup_margin $routed_hold_margin 3 40
+    mend_hold 0 $routed_hold_margin BUFx2_ASAP7_75t_SL
+    unset_dont_use $other_buffers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report {*}[tool_options detailed_route]
+    route_again $drc_report $route_rounds
+    puts "routed mend, round $round: [expr {[llength [get_cells -quiet -hierarchical hold_mend_*]] - $before}] hold buffers and $::window_clock_count clock buffers added"
+  }
+}
 filler_placement $fill_cells
 global_connect
 save_stage 5_eco
