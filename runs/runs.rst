@@ -79,6 +79,14 @@ r24     mcp_top      ECO, trial       +1.7 ps     0           +3.2 ps     0     
 r24     mcp_channel  sign-off timing  +16.9 ps    0           +9.9 ps     -            0          69.5%
 r24     mcp_top      sign-off timing  +2.4 ps     0           +1.6 ps     -            0          69.9%
 r24     mcp_top      sign-off timing  +5.2 ps     0           +1.7 ps     -            0          68.7%
+r25     mcp_channel  global route     -312.9 ps   -85.27 ns   +10.2 ps    0            -          66.9%
+r25     mcp_channel  global route     +7.5 ps     0           +10.0 ps    0            -          68.9%
+r25     mcp_channel  ECO (5_eco)      +13.6 ps    0           +10.1 ps    0            0          69.3%
+r25     mcp_top      ECO (5_eco)      -1.0 ps     -1.8 ps     -2.1 ps     0            0          67.8%
+r25     mcp_top      sign-off timing  -6.2 ps     -11.9 ps    -2.1 ps     -            -          67.8%
+r25     mcp_top      ECO (5_eco)      +1.5 ps     0           -2.1 ps     0            0          67.8%
+r25     mcp_top      sign-off timing  -0.3 ps     -0.3 ps     -2.1 ps     -            -          67.8%
+r25     mcp_channel  whole sign-off   +14.6 ps    0           +9.5 ps     -            0          69.3%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -142,3 +150,8 @@ views, then the sign-off timing of both levels on the second trial's
 layouts (not kept), and the top's whole sign-off run on the R23 layout,
 whose own process was killed for lack of memory before its timing audits
 were judged (runs/r24).
+
+Rows r25 are the repaired RTL laid out again: the partition at global route with the write store's per-ID
+release of B (61% starting utilization) and without it, the layout of record, the top's ECO stage before
+and after its mend round on the routed layout with the sign-off slack check of each, and the partition's
+whole sign-off run, which failed IR drop alone (runs/r25).
