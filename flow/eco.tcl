@@ -177,6 +177,119 @@ proc mend_hold {setup_margin hold_margin master} {
   puts "hold mend: [llength $padded] ends padded"
 }
 
+# memory clock buffers
+# A register file has two clock pins a row apart, and the clock-tree stage sets their two buffers side by
+# side, the worst point of VDD (R25: 0.602% at one rail node of the partition). Where a level sets
+# memory_clock_spread, each further buffer of one memory moves to the free site nearest to that many um
+# further out from the memory than the first buffer and two rows further in, on other straps and rails.
+proc free_site {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {20 * $dbu}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    set halo [expr {[[$other getMaster] isBlock] ? round(2.0 * $dbu) : 0}]
+    if {[$box xMax] + $halo > $x - $reach && [$box xMin] - $halo < $x + $reach && \
+        [$box yMax] + $halo > $y - $reach && [$box yMin] - $halo < $y + $reach} {
+      lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set height [[$row getSite] getHeight]
+    set dy [expr {abs([$box yMin] - $y)}]
+    if {$dy > 4 * $height || $x < [$box xMin] - $reach || $x > [$box xMax] + $reach} {
+      continue
+    }
+    set spans {}
+    foreach area $taken {
+      lassign $area x0 y0 x1 y1
+      if {$y1 > [$box yMin] && $y0 < [$box yMin] + $height} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set site [[$row getSite] getWidth]
+    set centre [expr {round(($x - [$box xMin]) / double($site))}]
+    for {set step 0} {$step * $site < $reach} {incr step} {
+      set found {}
+      foreach column [list [expr {$centre + $step}] [expr {$centre - $step}]] {
+        set left [expr {[$box xMin] + $column * $site}]
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+          continue
+        }
+        set clear 1
+        foreach span $spans {
+          if {[lindex $span 1] > $left && [lindex $span 0] < $left + $width} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set found $left
+          break
+        }
+      }
+      if {$found ne {}} {
+        set distance [expr {abs($found - $x) + $dy}]
+        if {$best eq {} || $distance < [lindex $best 2]} {
+          set best [list $row $found $distance]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    return 0
+  }
+  lassign $best row left
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  return 1
+}
+
+proc spread_memory_clocks {spread} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centre_y [expr {[[$block getDieArea] yMax] / 2}]
+  set buffers_of {}
+  foreach inst [$block getInsts] {
+    if {[string match memory_clock_* [$inst getName]]} {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          dict lappend buffers_of [[$iterm getInst] getName] [$inst getName]
+        }
+      }
+    }
+  }
+  set moved 0
+  dict for {memory buffers} $buffers_of {
+    set buffers [lsort -dictionary $buffers]
+    set box [[$block findInst $memory] getBBox]
+    set first [$block findInst [lindex $buffers 0]]
+    lassign [$first getLocation] x0 y0
+    set outward [expr {$x0 < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set inward [expr {$y0 < $centre_y ? 1 : -1}]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set step 0
+    foreach name [lrange $buffers 1 end] {
+      incr step
+      set x [expr {$x0 + $outward * $step * round($spread * $dbu)}]
+      set y [expr {$y0 + $inward * $step * 2 * $height}]
+      incr moved [free_site [$block findInst $name] $x $y]
+    }
+  }
+  return $moved
+}
+
 load_stage 4_route propagated {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 time_modes [file join $build_dir 4_route.spef] {slow fast}
@@ -207,6 +320,9 @@ if {[info exists window_ports]} {
   mend_windows $window_ports $window_setup_margin $eco_hold_margin 6
   mend_hold $eco_setup_margin $eco_hold_margin BUFx2_ASAP7_75t_SL
   unset_dont_use $other_buffers
+}
+if {[info exists memory_clock_spread]} {
+  puts "eco: [spread_memory_clocks $memory_clock_spread] memory clock buffers moved from the first of their memory"
 }
 detailed_placement
 global_route -end_incremental

@@ -67,6 +67,8 @@ set memory_clock_inset 5.4
 set hold_margin 10
 
 # global route and ECO
+# the ECO stage moves the second clock buffer of each register file this far out from the first
+set memory_clock_spread 3.24
 set route_hold_margin 10
 # Sign-off read the worst end 6.5 ps below the flow's own extraction, so the ECO aims 15 ps above it.
 set eco_setup_margin 15
