@@ -163,6 +163,133 @@ proc mend_windows {ports setup_margin hold_margin rounds {clock_room 0}} {
   }
 }
 
+# every end of an input's buffer tree, with the buffers that only that end uses
+proc window_ends {port} {
+  set ends {}
+  set queue [list [get_nets -of_objects $port] {}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net cells]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 1} {
+      set cells {}
+    }
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+          [concat $cells [list $cell]]
+      } else {
+        lappend ends $cells $load
+      }
+    }
+  }
+  return $ends
+}
+
+# An end that the steps above leave short takes the swap of one of its own buffers or of its register to
+# another size or threshold voltage that best evens its setup and hold against their margins, judged by
+# timing each trial. A register swap must leave the other paths at its pins no worse than their margins.
+proc end_score {end setup_margin hold_margin} {
+  return [expr {min([get_property $end slack_max] - $setup_margin, [get_property $end slack_min] - $hold_margin)}]
+}
+
+proc pins_score {pins setup_margin hold_margin} {
+  set score 1e9
+  foreach pin $pins {
+    foreach {property margin} [list slack_max $setup_margin slack_min $hold_margin] {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack]} {
+        set score [expr {min($score, $slack - $margin)}]
+      }
+    }
+  }
+  return $score
+}
+
+proc tune_end {end cells setup_margin hold_margin} {
+  set buffers {}
+  foreach vt {SL L R} {
+    foreach size {2 3 4} {
+      lappend buffers BUFx${size}_ASAP7_75t_$vt
+    }
+  }
+  set choices {}
+  foreach cell $cells {
+    if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      lappend choices $cell $buffers
+    }
+  }
+  set register [get_cells -of_objects $end]
+  set others {}
+  if {[regexp {^SDFH} [get_property $register ref_name]] && ![[sta::sta_to_db_inst $register] isDoNotTouch]} {
+    set flops {}
+    foreach vt {SL L R} {
+      foreach size {1 2 3 4} {
+        lappend flops SDFHx${size}_ASAP7_75t_$vt
+      }
+    }
+    lappend choices $register $flops
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_full_name $pin] ne [get_full_name $end] && [get_property $pin direction] ne "input" || \
+          [get_property $pin lib_pin_name] in {SI SE}} {
+        lappend others $pin
+      }
+    }
+  }
+  set floor [expr {min(0.0, [pins_score $others $setup_margin $hold_margin])}]
+  set swaps 0
+  for {set step 0} {$step < 3} {incr step} {
+    set best [end_score $end $setup_margin $hold_margin]
+    if {$best >= 0} {
+      break
+    }
+    set pick {}
+    foreach {cell masters} $choices {
+      set old [get_property $cell ref_name]
+      foreach master $masters {
+        if {$master eq $old} {
+          continue
+        }
+        replace_cell $cell $master
+        set score [end_score $end $setup_margin $hold_margin]
+        if {$score > $best + 0.1 && [pins_score $others $setup_margin $hold_margin] >= $floor} {
+          set best $score
+          set pick [list $cell $master]
+        }
+      }
+      replace_cell $cell $old
+    }
+    if {$pick eq {}} {
+      break
+    }
+    replace_cell {*}$pick
+    incr swaps
+  }
+  return $swaps
+}
+
+proc tune_windows {ports setup_margin hold_margin} {
+  set tuned 0
+  set swaps 0
+  foreach port [get_ports $ports -filter "direction == input"] {
+    foreach {cells end} [window_ends $port] {
+      if {[get_property $end slack_max] >= $setup_margin && [get_property $end slack_min] >= $hold_margin} {
+        continue
+      }
+      set count [tune_end $end $cells $setup_margin $hold_margin]
+      if {$count > 0} {
+        incr tuned
+        incr swaps $count
+      }
+      if {[end_score $end $setup_margin $hold_margin] < 0} {
+        puts [format "receive windows: %s left at setup %.1f ps, hold %.1f ps after tuning" [get_full_name $end] \
+          [get_property $end slack_max] [get_property $end slack_min]]
+      }
+    }
+  }
+  puts "receive windows: $tuned ends tuned by $swaps swaps"
+}
+
 proc mend_hold {setup_margin hold_margin master} {
   set padded {}
   foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
@@ -344,6 +471,7 @@ if {[info exists routed_mend_rounds]} {
     set_dont_use $other_buffers
     mend_windows $window_ports $routed_setup_margin $routed_hold_margin 3 40
     mend_hold 0 $routed_hold_margin BUFx2_ASAP7_75t_SL
+    tune_windows $window_ports $routed_setup_margin $routed_hold_margin
     unset_dont_use $other_buffers
     detailed_placement
     global_route -end_incremental

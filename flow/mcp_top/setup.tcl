@@ -84,7 +84,7 @@ set route_hold_margin 0
 set hold_padding 0
 # The d2d_rx buffers become SLVT in the ECO stage, which leaves room at SS for a hold margin there that
 # covers the sign-off extraction.
-set window_ports {d2d_rx*}
+set window_ports {d2d_rx* d2d_link_up}
 set eco_hold_margin 3
 # routing took up to 5 ps of setup from the window ends that the mend left at 5 ps
 set window_setup_margin 10
