@@ -85,10 +85,10 @@ ID tracker
    to 63) and their destination. The destinations are the eight
    pseudo-channels and the error responder. A request whose ID has lines
    outstanding at another destination steps aside into one of 8 park slots
-   per direction and waits there, while requests of other IDs pass. Each
-   destination returns in order per ID, so per-ID order holds across
-   destinations. The count drops when the response is taken at the AXI port
-   (the last R beat, or B). A request whose ID has 61 lines outstanding in
+   for reads or 16 for writes and waits there, while requests of other IDs
+   pass. Each destination returns in order per ID, so per-ID order holds
+   across destinations. The count drops when the response is taken at the AXI
+   port (the last R beat, or B). A request whose ID has 61 lines outstanding in
    its direction (up to 63 when its requests come back to back) waits in a
    park slot while one is free, and otherwise at the head of the top's queue
    for its direction, where the requests behind it wait too.
@@ -101,12 +101,12 @@ Request-header queue and write-ingress buffer
    One ``fakeram_256x64`` for request headers and four ``fakeram_256x128``
    side by side for write lines, 256 entries each. Both are split into four
    regions of 64 entries, one per channel, so a full channel never blocks
-   another. In each region, 56 entries queue requests and 8 hold the data of
-   parked writes. A request bypasses them when its region is empty and its
-   pseudo-channel has credit. The macros are single-port. A queued read keeps
-   its header in the header queue or in the first ingress macro, whichever the
-   dispatch of that cycle leaves free, so one enqueue and one dispatch can
-   share a cycle unless a write takes both.
+   another. In each region, 56 entries queue requests and 8 hold the headers
+   and data of parked writes. A request bypasses them when its region is
+   empty and its pseudo-channel has credit. The macros are single-port. A
+   queued read keeps its header in the header queue or in the first ingress
+   macro, whichever the dispatch of that cycle leaves free, so one enqueue and
+   one dispatch can share a cycle unless a write takes both.
 
 Chain ends
    Registers at the west and east sides of the top region that start and end

@@ -39,7 +39,8 @@ module mcp_id_park
   output logic            reload_req,
   output logic [$clog2(SLOTS)-1:0] reload_slot,
   input  logic            reload_go,
-  input  logic [W-1:0]    reload_data
+  input  logic [W-1:0]    reload_data,
+  input  req_t            reload_head
   // verilator lint_on UNUSEDSIGNAL
 );
 
@@ -56,7 +57,10 @@ module mcp_id_park
 
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_ready;
-  parked_t          slot_req [SLOTS];
+  logic [ID_W-1:0]  slot_id [SLOTS];
+  // verilator lint_off UNUSEDSIGNAL
+  parked_t          slot_line [SLOTS];
+  // verilator lint_on UNUSEDSIGNAL
   logic             slot_to_err [SLOTS];
   logic             slot_decerr [SLOTS];
   // verilator lint_off UNUSEDSIGNAL
@@ -96,7 +100,7 @@ module mcp_id_park
   assign head_check_ok = (check_free || check_dest == head_dest) && !check_full;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_match
-    assign match[i] = slot_valid[i] && slot_req[i].id == head_req.id;
+    assign match[i] = slot_valid[i] && slot_id[i] == head_req.id;
   end
 
   assign match_any = |match;
@@ -129,8 +133,8 @@ module mcp_id_park
     logic         reload_clk;
     logic [W-1:0] reload_line;
 
-    // the data of a parked request waits in the ingress buffer and is read back into one
-    // register before the request is offered again
+    // the data and the header of a parked request wait in the ingress buffer and are read
+    // back into registers before the request is offered again, so a slot keeps only its id
     assign reload_req = !use_slot && !inflight && |eligible;
     assign reload_slot = next_pick;
 
@@ -150,7 +154,6 @@ module mcp_id_park
     always_ff @(posedge clk) begin
       if (reload_go) begin
         pick <= next_pick;
-        chosen_req <= slot_req[next_pick];
         chosen_to_err <= slot_to_err[next_pick];
         chosen_decerr <= slot_decerr[next_pick];
       end
@@ -165,6 +168,8 @@ module mcp_id_park
 
     always_ff @(posedge reload_clk) begin
       reload_line <= reload_data;
+      chosen_req <= '{g: reload_head.g, id: reload_head.id, bank: reload_head.bank, row: reload_head.row,
+                      col: reload_head.col};
     end
 
     assign chosen_extra = reload_line;
@@ -182,7 +187,7 @@ module mcp_id_park
     // the chosen slot's fields are copied ahead as well
     always_ff @(posedge clk) begin
       pick <= next_pick;
-      chosen_req <= slot_req[next_pick];
+      chosen_req <= slot_line[next_pick];
       chosen_to_err <= slot_to_err[next_pick];
       chosen_decerr <= slot_decerr[next_pick];
     end
@@ -269,7 +274,7 @@ module mcp_id_park
     always_comb begin
       first_of_id = 1'b1;
       for (int j = 0; j < SLOTS; j++) begin
-        if (j != i && slot_valid[j] && older[j][i] && slot_req[j].id == slot_req[i].id &&
+        if (j != i && slot_valid[j] && older[j][i] && slot_id[j] == slot_id[i] &&
             !(slot_go && pick == INDEX_W'(j)))
           first_of_id = 1'b0;
       end
@@ -290,14 +295,20 @@ module mcp_id_park
         extra_data <= head_extra;
       end
 
+      always_ff @(posedge clk) begin
+        if (fill)
+          slot_line[i] <= head_parked;
+      end
+
       assign slot_extra[i] = extra_data;
     end else begin : g_no_extra
       assign slot_extra[i] = '0;
+      assign slot_line[i] = '0;
     end
 
     always_ff @(posedge clk) begin
       if (fill) begin
-        slot_req[i] <= head_parked;
+        slot_id[i] <= head_req.id;
         slot_to_err[i] <= head_to_err;
         slot_decerr[i] <= head_final_resp[0];
         slot_dest[i] <= head_dest;
@@ -315,9 +326,9 @@ module mcp_id_park
         slot_valid[i] <= 1'b0;
         slot_ready[i] <= 1'b0;
       end else if (slot_valid[i] && !slot_ready[i] && first_of_id) begin
-        if (slot_go && slot_req[pick].id == slot_req[i].id)
+        if (slot_go && slot_id[pick] == slot_id[i])
           slot_ready[i] <= slot_dest[pick] == slot_dest[i];
-        else if (zero && zero_id == slot_req[i].id)
+        else if (zero && zero_id == slot_id[i])
           slot_ready[i] <= 1'b1;
       end
     end

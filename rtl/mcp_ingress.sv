@@ -37,15 +37,16 @@ module mcp_ingress
   output logic              load_wdata_en [2],
 
   input  logic              park_save,
-  input  logic [2:0]        park_save_slot,
+  input  logic [3:0]        park_save_slot,
   input  logic [REQ_W-1:0]  park_save_req,
   input  logic [DATA_W-1:0] park_save_data,
   input  logic              park_save_possible,
   output logic              park_save_allow,
   input  logic              park_reload_req,
-  input  logic [2:0]        park_reload_slot,
+  input  logic [3:0]        park_reload_slot,
   output logic              park_reload_go,
   output logic [DATA_W-1:0] park_reload_data,
+  output logic [REQ_W-1:0]  park_reload_head,
 
   input  logic [4:0]        bist_sel,
   input  logic              bist_we,
@@ -153,9 +154,9 @@ module mcp_ingress
   // verilator lint_on UNUSEDSIGNAL
   logic [DATA_W-1:0]  line_rdata;
 
-  // each region owns 64 addresses, and its last 8 hold the data of parked writes
-  function automatic logic [7:0] park_addr(input logic [2:0] slot);
-    return {slot[1:0], 3'b111, 2'b00, slot[2]};
+  // each region owns 64 addresses, and its last 8 hold parked writes
+  function automatic logic [7:0] park_addr(input logic [3:0] slot);
+    return {slot[1:0], 3'b111, 1'b0, slot[3:2]};
   endfunction
 
   function automatic logic [5:0] next_ptr(input logic [5:0] ptr);
@@ -294,6 +295,7 @@ module mcp_ingress
   assign park_reload_go = park_reload_req && !meta_pending && !mbist_en;
   assign park_save_allow = !queue_write && !mbist_en;
   assign park_reload_data = line_rdata;
+  assign park_reload_head = header_rdata[REQ_W-1:0];
 
   assign candidate_need_header = candidate_write || !candidate_in_line;
   assign candidate_need_line = candidate_write || candidate_in_line;
@@ -339,14 +341,15 @@ module mcp_ingress
 
   // header queue and write-ingress buffer
   // an enqueue writes the macros one cycle later from registers
-  assign header_addr = meta_pending && !meta_to_line ? meta_addr : {candidate_chan, head_ptr[candidate_chan]};
+  assign header_addr = meta_pending && !meta_to_line ? meta_addr :
+                       park_reload_go ? park_addr(park_reload_slot) : {candidate_chan, head_ptr[candidate_chan]};
   assign line_addr = meta_pending && (meta_write || meta_to_line) ? meta_addr :
                      park_reload_go ? park_addr(park_reload_slot) : {candidate_chan, head_ptr[candidate_chan]};
 
   mcp_sram_256x64 u_header (
     .clk       (clk),
     .scan_en   (scan_en),
-    .ce        ((meta_pending && !meta_to_line) || (dispatch_go && candidate_need_header)),
+    .ce        ((meta_pending && !meta_to_line) || (dispatch_go && candidate_need_header) || park_reload_go),
     .we        (meta_pending && !meta_to_line),
     .addr      (header_addr),
     .wdata     (64'(meta_req)),

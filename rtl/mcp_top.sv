@@ -113,15 +113,16 @@ module mcp_top
   logic                   wr_cand_id_ok;
   logic                   wr_go;
 
-  // write data of parked writes, kept in the ingress buffer
+  // parked writes, kept in the ingress buffer
   logic                   park_save;
-  logic [2:0]             park_save_slot;
+  logic [3:0]             park_save_slot;
   logic                   park_save_possible;
   logic                   park_save_allow;
   logic                   park_reload_req;
-  logic [2:0]             park_reload_slot;
+  logic [3:0]             park_reload_slot;
   logic                   park_reload_go;
   logic [DATA_W-1:0]      park_reload_data;
+  req_t                   park_reload_head;
 
   // id tracker
   logic                   rd_check_free;
@@ -482,12 +483,13 @@ module mcp_top
     .reload_slot (),
     // verilator lint_on PINCONNECTEMPTY
     .reload_go   (1'b0),
-    .reload_data (8'd0)
+    .reload_data (8'd0),
+    .reload_head ('0)
   );
 
   mcp_id_park #(
     .W     (DATA_W),
-    .SLOTS (8),
+    .SLOTS (16),
     .SAVE  (1'b1)
   ) u_wr_park (
     .clk         (top_clk),
@@ -519,7 +521,8 @@ module mcp_top
     .reload_req  (park_reload_req),
     .reload_slot (park_reload_slot),
     .reload_go   (park_reload_go),
-    .reload_data (park_reload_data)
+    .reload_data (park_reload_data),
+    .reload_head (park_reload_head)
   );
 
   // requests queued at a link drop still go down, so the partitions answer them with SLVERR
@@ -566,6 +569,7 @@ module mcp_top
     .park_reload_slot (park_reload_slot),
     .park_reload_go (park_reload_go),
     .park_reload_data (park_reload_data),
+    .park_reload_head (park_reload_head),
     .bist_sel       (bist_sel),
     .bist_we        (bist_we),
     .bist_re        (bist_re),
