@@ -89,10 +89,12 @@ set eco_hold_margin 3
 # routing took up to 5 ps of setup from the window ends that the mend left at 5 ps
 set window_setup_margin 10
 set eco_setup_margin 5
-# one round on the routed layout; sign-off read the window ends up to 5.2 ps worse in setup than the flow (R25)
-set routed_mend_rounds 1
+# Sign-off read the window ends up to 5.2 ps worse in setup than the flow (R25), and 2.1 ps worse in hold
+# at one end whose flop the mend had swapped (R26). A second round on the routed layout takes the ends
+# that the first round's routing moved.
+set routed_mend_rounds 2
 set routed_setup_margin 7
-set routed_hold_margin 2
+set routed_hold_margin 4
 # The last buffers of some chains stand far from their west-edge scan_out pins, and sign-off read up to
 # 325.8 ps of slew at two of them against 320 ps (R19), where the flow's own extraction read less. Port
 # buffers over this flow slew are upsized in the ECO stage.
