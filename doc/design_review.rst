@@ -244,9 +244,17 @@ value, and model runs by their ``make model`` or ``make model-replay`` name.
        entries are in use, the oldest request waits 400 to 500 cycles, and
        IDs come round again before their earlier requests finish.
      - medium
-     - None yet. The default stream reads 1003 in the bench's own run. The
-       headroom of the scheduling is too small for the random spread. Open.
-     - ``workload`` (fails with +seed=1, 7 and 8)
+     - A line took about 205 cycles to its response, so 30% of writes were
+       still open when their ID came round again 256 requests later, and
+       all 8 write park slots were taken in a quarter of the measured cycles.
+       The write park now has 16 slots. The sign-off command's bench build
+       reads 996 to 1013 over +verilator+seed=1 to 40. Seeds 12 and 26 fail the
+       workload's refresh count, 147 REFPB against 145 owed, because the
+       count is taken at the window's edges while the partition's timer runs
+       30 cycles ahead of the bench's schedule after the fast first round.
+       Open for that count.
+     - ``workload`` (fails with +verilator+seed=12 and 26 on the refresh
+       count)
    * - B3
      - bench: a window entry was aged 257 to 384 cycles after it entered,
        one 128-cycle step past AGE_LIMIT. A refresh of its bank that fell due

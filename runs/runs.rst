@@ -87,6 +87,13 @@ r25     mcp_top      sign-off timing  -6.2 ps     -11.9 ps    -2.1 ps     -     
 r25     mcp_top      ECO (5_eco)      +1.5 ps     0           -2.1 ps     0            0          67.8%
 r25     mcp_top      sign-off timing  -0.3 ps     -0.3 ps     -2.1 ps     -            -          67.8%
 r25     mcp_channel  whole sign-off   +14.6 ps    0           +9.5 ps     -            0          69.3%
+r26     mcp_channel  ECO, trial       -65.2 ps    -8.80 ns    +11.0 ps    0            0          69.8%
+r26     mcp_channel  ECO (5_eco)      +13.6 ps    0           +10.1 ps    0            0          69.3%
+r26     mcp_top      ECO (5_eco)      +7.0 ps     0           +0.4 ps     0            0          68.5%
+r26     mcp_top      sign-off timing  +6.4 ps     0           -2.5 ps     -            -          68.5%
+r26     mcp_top      ECO (5_eco)      +7.1 ps     0           +4.0 ps     0            0          68.5%
+r26     mcp_top      sign-off timing  +7.1 ps     0           +1.2 ps     -            -          68.5%
+r26     mcp_channel  whole sign-off   +14.0 ps    0           +9.5 ps     -            0          69.3%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -155,3 +162,10 @@ Rows r25 are the repaired RTL laid out again: the partition at global route with
 release of B (61% starting utilization) and without it, the layout of record, the top's ECO stage before
 and after its mend round on the routed layout with the sign-off slack check of each, and the partition's
 whole sign-off run, which failed IR drop alone (runs/r25).
+
+Rows r26 are the partition's ECO stage with its memory clock buffers spread
+in the clock-tree stage (not kept) and moved in the ECO stage (kept), the
+top laid out on the write park of 16 slots with one and then two mend
+rounds on the routed layout, each with the sign-off slack check, then the
+partition's whole sign-off run, SIGNOFF PASS, and the top's run without its
+timing audits (runs/r26).

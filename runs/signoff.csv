@@ -1,6 +1,6 @@
 name,figure,value
 mcp_channel,bench_issue_latency_cycles,10
-mcp_channel,bench_lines_per_kcycle,994
+mcp_channel,bench_lines_per_kcycle,1003
 mcp_channel,cell_area_um2,17516.5
 mcp_channel,core_area_um2,35244.1
 mcp_channel,die_area_um2,36088.4
@@ -10,11 +10,11 @@ mcp_channel,hold_slack_ns,0.009509
 mcp_channel,max_delays_ns,5.053
 mcp_channel,multicycles,2
 mcp_channel,period_ns,0.851
-mcp_channel,power_mw,78.497
-mcp_channel,setup_slack_ns,0.01456
+mcp_channel,power_mw,78.9224
+mcp_channel,setup_slack_ns,0.013983
 mcp_channel,synth_cells,102306
 mcp_channel,timed_endpoints,126429
-mcp_channel,wire_length_um,1.33559e+06
+mcp_channel,wire_length_um,1.33563e+06
 mcp_top,bench_issue_latency_cycles,10
 mcp_top,bench_lines_per_kcycle,994
 mcp_top,cell_area_um2,14066.4
