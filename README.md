@@ -27,9 +27,14 @@ that layout:
 - the top's sign-off slack and mutant checks (a run of those two checks,
   commit 7061b8c) meet setup (+7.1 ps at SS) and hold (+1.2 ps at FF, in
   shift) in every mode and corner, and its mutant score stays at 25 of 30
-  against 85%; the top's other checks were not run on the R26 layout when
-  these figures were written, and the bench goal reads 1003 in the
-  partition's sign-off bench, which runs the whole block;
+  against 85%. The top's run of every check but the four timing audits
+  (commit a2f3425, 6 cores) had not ended when these figures were written:
+  of its checks that had, electrical failed, with two pins of the clock
+  mux's select net at 333.5 and 328.8 ps of slew at SS against 320 ps, and
+  slack, IR drop (1.26% on VDD, 1.64% on VSS), gate-level simulation,
+  equivalence, LVS, coverage, power, bench and crossings passed. The bench
+  goal reads 1003 in the partition's sign-off bench, which runs the whole
+  block;
 - the own checks that ran on this layout pass but for the boundary skew
   (77.7 and 77.4 ps against 15 ps); the IR budget needs the top's IR run.
 
