@@ -115,6 +115,25 @@ and the read park's slot choice, an R25 survivor, is caught. The first such
 check, on the layout with one routed round, read -2.5 ps of shift hold at
 FF at d2d_rx_flit[138] and +6.4 ps of setup.
 
+The top's run of every check but the four timing audits (commit 0554fe2,
+6 cores, 98 minutes) started once the partition's run had ended; a first
+start at 12 cores was killed for lack of memory within ten minutes::
+
+    PASS  slack        63 of 63 items passed
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst load_slew30420/A 0.3335 ns (at most 0.32), u_top_clkmux.u_sel_inv/Y 0.3288 ns
+    PASS  ir           2 of 2 items passed   (1.2564% VDD, 1.6423% VSS)
+    OPEN  mutants      1 of 2 items passed   (25 of 30, control 17 of 20)
+    PASS  levels, goals (1003 lines per 1,000 cycles, issue latency 10)
+    PASS  drc, lvs, equiv, gatesim, routing, coverage, power, bench
+    SIGNOFF FAIL mcp_top (not signed off): 23 passed; failed: electrical; open: mutants
+
+The two pins lie on the clock mux's select net, which the ECO stage's
+design repair took to the bare limit (shift and mbist read the same). Power
+is 375.6 mW, coverage 99.6% of lines and 99.2% of branches. The IR budget
+at 1.25 times the drop, both levels summed, reads 2.010% and 2.441% in func
+and 0.998% and 1.203% in shift.
+
 Shift-mode power and IR: partition 41.1 mW, 0.144% on VDD and 0.107% on
 VSS; top 195.0 mW, 0.654% and 0.855%.
 
@@ -130,10 +149,10 @@ chains, 4,986 shift cycles, in both simulators; the longest chains hold
 Open
 ----
 
-* The top's run of every check but the timing audits, and with it the
-  levels check, the bench goal at the top and the IR budget, were not run
-  on this layout when this record was written; nor were the top's four
-  timing audits.
+* The top's slew at two pins of the clock mux's select net (333.5 and
+  328.8 ps at SS against 320 ps); a slew margin for the ECO stage's design
+  repair is the next layout change.
+* The top's four timing audits were not run.
 * The top's mutant score, 25 of 30 against 85%.
 * Boundary skew, 77.7 and 77.4 ps against 15 ps.
 * Throughput at ``PCS_PER_CHANNEL`` = 1, 550 against about 600.

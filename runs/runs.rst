@@ -94,6 +94,7 @@ r26     mcp_top      sign-off timing  +6.4 ps     0           -2.5 ps     -     
 r26     mcp_top      ECO (5_eco)      +7.1 ps     0           +4.0 ps     0            0          68.5%
 r26     mcp_top      sign-off timing  +7.1 ps     0           +1.2 ps     -            -          68.5%
 r26     mcp_channel  whole sign-off   +14.0 ps    0           +9.5 ps     -            0          69.3%
+r26     mcp_top      sign-off run     +7.1 ps     0           +1.2 ps     -            0          68.5%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -168,4 +169,4 @@ in the clock-tree stage (not kept) and moved in the ECO stage (kept), the
 top laid out on the write park of 16 slots with one and then two mend
 rounds on the routed layout, each with the sign-off slack check, then the
 partition's whole sign-off run, SIGNOFF PASS, and the top's run without its
-timing audits (runs/r26).
+timing audits, which failed electrical alone (runs/r26).
