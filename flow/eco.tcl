@@ -20,6 +20,21 @@ proc upsize_port_buffers {limit sizes} {
   }
 }
 
+# Cells that the RTL instantiates by name get back their own master, where a level lists them, and are kept
+# from resizing from then on.
+proc restore_masters {masters} {
+  foreach {pattern master} $masters {
+    foreach cell [get_cells $pattern] {
+      set was [get_property $cell ref_name]
+      if {$was ne $master} {
+        replace_cell $cell $master
+        puts "restored [get_full_name $cell]: $was to $master"
+      }
+      set_dont_touch $cell
+    }
+  }
+}
+
 # {buffers register-pin} from an input port through single-load buffers to the first other cell
 proc window_path {port} {
   set cells {}
@@ -426,6 +441,9 @@ time_modes [file join $build_dir 4_route.spef] {slow fast}
 # routed again.
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_restore_masters]} {
+  restore_masters $eco_restore_masters
+}
 repair_design
 if {[info exists port_buffer_slew_limit]} {
   upsize_port_buffers $port_buffer_slew_limit $port_buffer_upsize

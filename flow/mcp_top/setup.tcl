@@ -100,6 +100,11 @@ set routed_hold_margin 4
 # buffers over this flow slew are upsized in the ECO stage.
 set port_buffer_slew_limit 280
 set port_buffer_upsize {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# Setup repair in the routing stage takes the clock muxes' select inverters down to INVx1 as loads off a
+# critical net. The top's select wire runs 122 um to its first buffer, and sign-off then read 328.8 ps of
+# slew at the inverter and 333.5 ps at that buffer against 320 ps at SS (R26), which design repair here,
+# with both corners loaded, did not report. The ECO stage gives them back the RTL's INVx2.
+set eco_restore_masters {*clkmux.u_sel_inv INVx2_ASAP7_75t_R}
 
 # routing
 set route_time_limit 1200
