@@ -461,7 +461,10 @@ ACT, a PRE and a RD or WR. At one line every 8 cycles:
 The ACT rate and the data bus are the limits, both at 23%. At one
 pseudo-channel per partition, each pseudo-channel must carry one line every 4
 cycles. tFAW then caps it at 4 / 6.5 = 0.62 of the offered load, which is the
-loss of about 40%.
+loss of about 40%. The write-data field caps it at the same 0.62, since a
+pseudo-channel still owns the field of one phase in 8 (39.75 bits per cycle)
+against the 64 bits per cycle that one write line every 8 cycles needs, and
+the fields of the phases that no pseudo-channel owns go unused.
 
 Port use at this load: read-slot macro 50% (4 write and 4 read cycles per
 line), write store 25%, one read and one write per cycle on each shadow
