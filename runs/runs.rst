@@ -95,6 +95,9 @@ r26     mcp_top      ECO (5_eco)      +7.1 ps     0           +4.0 ps     0     
 r26     mcp_top      sign-off timing  +7.1 ps     0           +1.2 ps     -            -          68.5%
 r26     mcp_channel  whole sign-off   +14.0 ps    0           +9.5 ps     -            0          69.3%
 r26     mcp_top      sign-off run     +7.1 ps     0           +1.2 ps     -            0          68.5%
+r27     mcp_top      ECO (5_eco)      +7.0 ps     0           +4.0 ps     0            0          68.5%
+r27     mcp_top      sign-off timing  +6.4 ps     0           +1.2 ps     -            -          68.5%
+r27     mcp_top      sign-off run     +6.4 ps     0           +1.2 ps     -            0          68.5%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -170,3 +173,8 @@ top laid out on the write park of 16 slots with one and then two mend
 rounds on the routed layout, each with the sign-off slack check, then the
 partition's whole sign-off run, SIGNOFF PASS, and the top's run without its
 timing audits, which failed electrical alone (runs/r26).
+
+Rows r27 are the top's ECO stage with its clock muxes' select inverters
+given back their INVx2, its sign-off slack and electrical check, and its
+run of every check but the mutants and the four timing audits, which
+passed all 25 that it ran (runs/r27).

@@ -13,24 +13,25 @@ with 37 SRAM macros.
 
 ![placement of mcp_top with its four partitions and its five SRAM macros, R26](doc/layout.png)
 
-The design is **not signed off**. R26 mended three items that R25 left open:
-the partition's IR drop (the ECO stage moves the second clock buffer of
-each register file away from the first), the bench goal at the top (the
-write park of the ID tracker has 16 slots instead of 8, so 30% of writes no
-longer wait for a slot), and the top's slack at its d2d receive ends (the
-ECO stage tunes each end by cell swaps on the routed layout) (runs/r26). On
-that layout:
+The design is **not signed off**. R27 mended the top's one failing
+sign-off check: the ECO stage gives the clock muxes' select inverters back
+the INVx2 that the RTL instantiates, which setup repair had taken down to
+INVx1, so the top's select net no longer breaks the 320 ps slew limit
+(runs/r27). On that layout:
 
-- the partition's whole sign-off run (commit 7061b8c) is **SIGNOFF PASS**
-  with 27 checks passed, the four timing audits among them: IR drop on VDD
-  is 0.352% against 0.6%, setup +15.2 ps at SS and hold +9.5 ps at FF;
-- the top's run of every check but the four timing audits (commit
-  0554fe2, 6 cores, 98 minutes) gives SIGNOFF FAIL with 23 checks passed:
-  slack meets every mode and corner (setup +7.1 ps at SS, hold +1.2 ps at
-  FF), the bench goal reads 1003 lines per 1,000 cycles, levels, IR drop,
-  DRC, LVS, equivalence and gate-level simulation pass, electrical fails on
-  two pins of the clock mux's select net (333.5 and 328.8 ps of slew at SS
-  against 320 ps), and the mutant score stays open at 25 of 30 against 85%;
+- the partition's whole sign-off run (R26, commit 7061b8c) is **SIGNOFF
+  PASS** with 27 checks passed, the four timing audits among them: IR drop
+  on VDD is 0.352% against 0.6%, setup +15.2 ps at SS and hold +9.5 ps at
+  FF;
+- the top's run of every check but the mutants and the four timing audits
+  (commit 5de73a1, 4 cores, 97 minutes) passes all 25 checks that it ran:
+  slack meets every mode and corner (setup +6.4 ps at SS, hold +1.2 ps at
+  FF), electrical, IR drop, DRC, LVS, equivalence, gate-level simulation,
+  coverage, the bench goal (1003 lines per 1,000 cycles) and levels;
+- the top's mutant score stays open at 25 of 30 against 85% (R26 run; the
+  RTL and bench are unchanged), and its timing audits have not been judged
+  on this layout: they need about five hours with all three modes at once,
+  and the top has no whole-run verdict;
 - the own checks pass but for the boundary skew (77.7 and 77.4 ps against
   15 ps).
 
@@ -39,42 +40,44 @@ every target against what was measured, with the run record (in `runs/`).
 
 ## Targets
 
-Layout figures come from run R26. The partition's synthesis, floorplan and
-placement are R25's (commit 262dbce, 8 threads), and its clock tree,
-routing and ECO stage were run again at 8 threads on commit 294dc07, which
-repeats R25 to the picosecond but for the four moved clock buffers. The top
-was synthesized and laid out at 8 threads on commit 7061b8c, whose RTL
-equals the head's. The partition's whole sign-off run at 10 cores (commit 7061b8c), the
-top's run without its timing audits at 6 cores (commit 0554fe2), and the own
-checks ran on that layout. Bench figures come from `make bench` and the sign-off command's
+Layout figures come from runs R26 and R27. The partition's synthesis,
+floorplan and placement are R25's (commit 262dbce, 8 threads), and its
+clock tree, routing and ECO stage were run again at 8 threads on commit
+294dc07, which repeats R25 to the picosecond but for the four moved clock
+buffers. The top was synthesized and laid out up to routing at 8 threads on
+commit 7061b8c (R26), and its ECO stage ran again at 8 threads on commit
+de30665 (R27), whose RTL equals the head's. The partition's whole sign-off
+run at 10 cores (R26, commit 7061b8c), the top's run of every check but the
+mutants and timing audits at 4 cores (R27, commit 5de73a1), its mutant
+check (R26, commit 7061b8c), and the own checks (R27) ran on that layout. Bench figures come from `make bench` and the sign-off command's
 bench on the head's RTL. Figures of earlier layouts are in `runs/`.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput, `bench_lines_per_kcycle` | at least 995 | default stream: 1003 in both levels' sign-off benches, 1001 in `make bench`, whose simulator draws another stream from the same seed; 996 to 1013 over `+verilator+seed=1` to 40 in the sign-off command's bench build; the throughput run's streams 1, 17 and 22 give 1004.4, 1000.5 and 995.2 in `make bench` | R26 | met; the workload's refresh count fails with two of those seeds (review B2) |
-| throughput at `PCS_PER_CHANNEL` = 1 | about 600 (a loss of about 40%) | 550 on the default stream; 536.5 and 547.9 on the throughput run's streams 1 and 17 | R26, `make bench-pcs1` | open |
+| throughput at `PCS_PER_CHANNEL` = 1 | about 600 (a loss of about 40%) | 550 on the default stream; 536.5 and 547.9 on the throughput run's streams 1 and 17; a third attempt, not laid out, gives 562 | R26, R27, `make bench-pcs1` | open after three attempts |
 | AXI request to first command, `bench_issue_latency_cycles` | at most 11 | 10 | R26 sign-off | met |
 | oldest request to its column command | at most 600 cycles of becoming the oldest | `aged_write`: 346 cycles at most from the handshake; `starve` passes at the default seed, and its row-hit check fails with +seed=2 and 7 (641 and 713 cycles from the handshake) | R25, review B5 | met at the default seed, open for two seeds |
 | setup and hold, partition, every mode and corner | 0 ps | sign-off: setup +15.2 ps at SS (func and mbist; shift +14.0 ps), +116.9 ps at TT, +175.7 ps at FF; hold +22.8 ps at SS, +15.8 ps at TT, +9.5 ps at FF; flow after ECO +13.6 ps setup, +10.1 ps hold | R26 sign-off | met |
-| setup and hold, top, every mode and corner | 0 ps | sign-off: setup +7.1 ps at SS (func and mbist; shift +507.0 ps), +83.8 ps at TT, +123.1 ps at FF; hold +13.5 ps at SS, +4.0 ps at TT, +2.7 ps at FF in func and +1.2 ps in shift; flow after ECO +7.1 ps setup, +4.0 ps hold | R26 sign-off | met |
-| slew and capacitance | Liberty limits | partition met (worst slew 257.8 ps against 320 ps); top: two pins over at SS, load_slew30420/A at 333.5 ps and u_top_clkmux.u_sel_inv/Y at 328.8 ps, capacitance met | R26 sign-off | met at the partition, open at the top |
-| flat setup and hold across the levels, between registers and macros | 0 ps | func and mbist: setup +23.7 and +20.5 ps at SS, hold +5.2 ps at FF; shift: setup +315.0 ps at SS, hold +4.0 ps at FF | R26 own check | met |
-| boundary registers across levels at FF | within 15 ps | 77.7 ps top to partition over 7,733 pairs, 77.4 ps between partitions over 8,538 pairs (func and mbist, derates included); in shift mode no register pair crosses the levels | R26 own check | open |
-| SLVT share of cells | at most 32% | partition 15.41%, top 15.54% | R26 own check | met |
-| hold buffers | under 7% of cell area | partition 4.04%, top 5.28% | R26 own check | met |
-| static IR drop at the workload's power | 1.8% top, 0.6% partition | partition 0.352% on VDD, 0.310% on VSS, at 78.9 mW; top 1.256% on VDD, 1.642% on VSS, worst at a partition's supply terminals, at 375.6 mW | R26 sign-off | met |
-| static IR drop in shift, random patterns | as above | partition 0.144% and 0.107% at 41.1 mW; top 0.654% and 0.855% at 195.0 mW | R26 shift-mode runs | met |
-| IR drop at 1.25 x the drop per rail, both levels summed, both modes | at most 3% | func 2.010% (VDD) and 2.441% (VSS), shift 0.998% and 1.203% | R26 own check | met |
+| setup and hold, top, every mode and corner | 0 ps | sign-off: setup +6.4 ps at SS (func and mbist; shift +320.2 ps), +84.4 ps at TT, +116.2 ps at FF; hold +13.1 ps at SS, +4.4 ps at TT, +2.4 ps at FF in func and +1.2 ps in shift; flow after ECO +7.0 ps setup, +4.0 ps hold | R27 sign-off | met |
+| slew and capacitance | Liberty limits | partition met (worst slew 257.8 ps against 320 ps); top met, its select inverter at 171 ps in the flow's slow-corner timing where R26 read 328.8 ps | R26 and R27 sign-off | met |
+| flat setup and hold across the levels, between registers and macros | 0 ps | func and mbist: setup +23.7 and +20.5 ps at SS, hold +5.2 ps at FF; shift: setup +315.0 ps at SS, hold +4.0 ps at FF | R27 own check | met |
+| boundary registers across levels at FF | within 15 ps | 77.7 ps top to partition over 7,733 pairs, 77.4 ps between partitions over 8,538 pairs (func and mbist, derates included); in shift mode no register pair crosses the levels | R27 own check | open |
+| SLVT share of cells | at most 32% | partition 15.41%, top 15.54% | R27 own check | met |
+| hold buffers | under 7% of cell area | partition 4.04%, top 5.28% | R27 own check | met |
+| static IR drop at the workload's power | 1.8% top, 0.6% partition | partition 0.352% on VDD, 0.310% on VSS, at 78.9 mW; top 1.256% on VDD, 1.642% on VSS, worst at a partition's supply terminals, at 375.6 mW | R26 (partition) and R27 (top) sign-off | met |
+| static IR drop in shift, random patterns | as above | partition 0.144% and 0.107% at 41.1 mW; top 0.654% and 0.855% at 195.0 mW | R26 (partition) and R27 (top) shift-mode runs | met |
+| IR drop at 1.25 x the drop per rail, both levels summed, both modes | at most 3% | func 2.010% (VDD) and 2.441% (VSS), shift 0.998% and 1.203% | R27 own check | met |
 | scan chain length | at most 2,500 flops | partition 2,422, top 2,485 | R26 layout | met |
-| scan shift through every chain | all 40 chains | 40 of 40, 4,986 shift cycles, in the four-state simulator and in Verilator, on the R26 netlists | R26 own check | met |
+| scan shift through every chain | all 40 chains | 40 of 40, 4,986 shift cycles, in the four-state simulator and in Verilator, on the R27 netlists | R27 own check | met |
 | MBIST on all 37 macros | passes | passes in RTL and in both levels' gate-level bench runs | R26 sign-off | met |
-| gate-level simulation of the bench | every run from random starts | partition 24 of 24; top 24 of 24 | R26 sign-off | met |
-| coverage of lines and branches | 90% each | partition 99.4% of lines and 98.8% of branches; top 99.6% and 99.2% | R26 sign-off | met |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 (86.7%), control 17 of 20; top 25 of 30 (83.3%), control 17 of 20, of whose five survivors three change no output | R26 sign-off | met at the partition, open at the top |
-| router violations | 0 | 0 at both levels; the sign-off routing check passes at both | R26 | met |
-| equivalence, LVS | pass | partition passes; top passes | R26 sign-off | met |
-| DRC | pass | partition passes; top passes | R26 sign-off | met |
-| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes in its whole run; the top's were not run at R26 (they took 4 hours 17 minutes at R23) | R26 sign-off | met at the partition, not run at the top |
+| gate-level simulation of the bench | every run from random starts | partition 24 of 24; top 24 of 24 | R26 and R27 sign-off | met |
+| coverage of lines and branches | 90% each | partition 99.4% of lines and 98.8% of branches; top 99.6% and 99.2% | R26 and R27 sign-off | met |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 (86.7%), control 17 of 20; top 25 of 30 (83.3%), control 17 of 20; of its five survivors two change no output and one sits where no run reaches | R26 sign-off | met at the partition, open at the top |
+| router violations | 0 | 0 at both levels; the sign-off routing check passes at both | R26 and R27 | met |
+| equivalence, LVS | pass | partition passes; top passes | R26 and R27 sign-off | met |
+| DRC | pass | partition passes; top passes | R26 and R27 sign-off | met |
+| timing audits (sdc, exceptions, clocks, constrained) | pass | partition passes in its whole run; the top's passed at R23, on an earlier layout and before three constraint changes of R25, and a run of them on the R26 layout could not end within R27's session (they took 4 hours 17 minutes at R23 with all three modes at once) | R26 sign-off, R23, R27 | met at the partition, not judged on the top's layout |
 
 The planned size is corrected from the first full-size synthesis (see the
 specification, Levels): about 101,000 cells and 19,300 flops per partition
@@ -94,7 +97,7 @@ bench`), constraints for the three modes at both levels, early sign-off of
 both levels, both levels' layout from synthesis through placement, clock
 tree, routing, ECO and GDS with no router violation, and the scan shift
 simulation through all 40 chains on the final netlists. The partition is SIGNOFF PASS in its R26 whole run, as it was at R21 and R22,
-and the top passes every check it ran at R26 but electrical.
+and the top passes every check it ran at R27 (all but the mutants and the timing audits).
 
 The nine faults repaired at R25, each with its bench run:
 
@@ -125,16 +128,18 @@ each have their reason, a failing bench run or figure, in their commit.
 
 Open, each with its figure in `signoff/pending` or the review table:
 
-- the top's slew at two pins of the clock mux's select net, 333.5 and
-  328.8 ps at SS against 320 ps; the ECO stage's design repair aims at the
-  bare limit, and a slew margin there is the next layout change;
 - a whole sign-off run of the top with its timing audits (R24's was killed
-  for lack of memory before the audits were judged; R25 and R26 ran every
-  other check);
+  for lack of memory before the audits were judged; R25 to R27 ran every
+  other check). It needs the machine to itself with 9 cores or more for
+  about five hours, started at the beginning of a session;
 - the 15 ps boundary skew (77.7 and 77.4 ps). It is bounded below by the
   derates: 5% on the roughly 350 ps of clock path that a pair does not
   share is about 35 ps;
-- the top's mutant score, 25 of 30; reviews B4 (the age logic of window
+- the top's mutant score, 25 of 30: survivors 9 and 19 change no output
+  (the mutated netlist alters a value that is already equal), survivor 1
+  sits in age logic that no run reaches, and survivors 0 and 12 change only
+  which candidate one pseudo-channel's pick takes in a cycle, which no bench
+  figure measures (runs/r27); reviews B4 (the age logic of window
   entries 2 to 47, which R20 shows unreachable) and B5 for the row-hit
   check with two seeds;
 - the workload's refresh count, which fails with `+verilator+seed=12` and
@@ -143,10 +148,13 @@ Open, each with its figure in `signoff/pending` or the review table:
   after the fast first round (review B2); neither seed is among the bench's
   runs;
 - throughput at `PCS_PER_CHANNEL` = 1: 550 lines per 1,000 cycles on the
-  default stream against about 600. Two attempts were made (the ingress
-  port sharing, and the park slots, which were shown not to be the limit);
-  every pseudo-channel serves one line every 7.3 cycles against 6.5 for
-  both tFAW and the bus turnarounds;
+  default stream against about 600, after three attempts (the ingress port
+  sharing, the park slots, which were shown not to be the limit, and a
+  sleep for the requests of a bank being precharged or refreshed, which
+  gives 562 and was not laid out, `runs/r27-closing-bank-sleep.patch`).
+  The write-data field caps the half-write load at the same 0.62 as tFAW,
+  the writes run at 97.7% of that cap and the ACTs at 94% of tFAW, so
+  about 600 needs both limits at about 97% at once;
 - a control-draw survivor in the slot tracker that a check catches for
   slot 0 only;
 - the bench cannot plant a memory fault, since the sign-off command does
