@@ -91,10 +91,15 @@ module mcp_mbist #(
     endcase
   end
 
+  // the start edge is taken from a register that a core reset does not clear, so that a start bit held at 1
+  // through the reset is no new start
+  always_ff @(posedge clk) begin
+    start_q <= start;
+  end
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_q <= 1'b0;
       running <= 1'b0;
       draining <= 1'b0;
       drain_count <= 2'd0;
@@ -111,8 +116,6 @@ module mcp_mbist #(
       pass <= 1'b0;
       fail <= '0;
     end else begin
-      start_q <= start;
-
       if (!en) begin
         running <= 1'b0;
         draining <= 1'b0;

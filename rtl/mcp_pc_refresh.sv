@@ -5,6 +5,7 @@ module mcp_pc_refresh
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic [2:0]        tx_phase,
+  input  logic              link_up,
   input  logic              running,
   input  logic              refpb_issued,
   output logic              due,
@@ -15,6 +16,11 @@ module mcp_pc_refresh
   localparam int FLIGHT = 8;
 
   logic [2:0]        last_phase;
+  logic              phase_stopped;
+  logic              link_q;
+  logic              rst_q;
+  logic              link_fall;
+  logic              in_drop;
   logic              link_down;
   logic [7:0]        interval;
   logic [OWED_W-1:0] owed;
@@ -25,14 +31,29 @@ module mcp_pc_refresh
   logic [FLIGHT-1:0] recent;
   logic [3:0]        lost;
 
-  // the timer has no reset, because it runs on through a core reset as the phase counter does. The
-  // phase stands still only while the link is down, which clears the timer and also defines it after
-  // power-up. The partition's copy of d2d_link_up cannot serve, since rst_n clears it.
+  // the timer has no reset, because it runs on through a core reset as the phase counter does. It is
+  // cleared on every drop that the partition acts on: its link state, which the block holds low for at
+  // least 8 cycles after d2d_link_up falls, falls outside a core reset, and the timer stays cleared until
+  // that state rises. A core reset also clears the link state, which is not a drop, so a fall in a cycle
+  // that follows a cycle of reset does not count. The phase stands still while the link is down for
+  // longer, which also clears the timer and defines it after power-up.
   always_ff @(posedge clk) begin
     last_phase <= tx_phase;
+    link_q <= link_up;
+    rst_q <= rst_n;
   end
 
-  assign link_down = tx_phase == last_phase;
+  assign phase_stopped = tx_phase == last_phase;
+  assign link_fall = link_q && !link_up && rst_n && rst_q;
+
+  always_ff @(posedge clk) begin
+    if (phase_stopped)
+      in_drop <= 1'b0;
+    else
+      in_drop <= link_fall || in_drop && !link_up;
+  end
+
+  assign link_down = phase_stopped || link_fall || in_drop;
 
   // the chiplet refreshes in its own order while the link is down, so the first round after it comes
   // up runs at twice the rate

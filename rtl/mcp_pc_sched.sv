@@ -324,6 +324,7 @@ module mcp_pc_sched
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .tx_phase     (tx_phase),
+    .link_up      (link_up),
     .running      (running),
     .refpb_issued (refpb_issued),
     .due          (refresh_due),
