@@ -144,7 +144,10 @@ Check-and-issue
 Refresh timer
    Issues one per-bank refresh every tREFIpb, banks in round-robin order.
    Like the phase counter, the timer is not reset by ``rst_n``. It is cleared
-   while the link is down, which also sets it after power-up, and the first
+   on every link drop that the partition acts on, from the fall of its link
+   state outside a core reset until the state rises (at least 8 cycles, even
+   for a one-cycle drop of ``d2d_link_up``), and while the phase counter
+   stands still, which also sets it after power-up. The first
    round after the link comes up starts at bank 0 and runs at one refresh
    every tREFIpb / 2 (30 cycles), because the chiplet has refreshed in its own
    order meanwhile. Through a core reset and its start-up the timer keeps its
