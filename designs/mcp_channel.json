@@ -93,7 +93,7 @@
     "+test=backpressure",
     "+test=errors,mbist_enable",
     "+test=linkdrop,link_cut,link_short,link_ready,link_late_request",
-    "+test=core_reset,refresh_resets",
+    "+test=core_reset,refresh_resets,refresh_link_blip",
     "+test=ring_reset,ring_release",
     "+test=mbist,mbist_reset",
    "+test=shift",

@@ -40,6 +40,7 @@
           "throughput": total += 60;
           "line_map": total += 20;
           "ring_release", "refresh_resets", "mbist_reset", "mbist_restart", "mbist_enable": total += 50;
+          "refresh_link_blip": total += 40;
           default: ;
         endcase
       end

@@ -2,6 +2,7 @@
     case (name)
       "ring_release": run_ring_release();
       "refresh_resets": run_refresh_resets();
+      "refresh_link_blip": run_refresh_link_blip();
       "mbist_reset": run_mbist_reset();
       "mbist_restart": run_mbist_restart();
       "mbist_enable": run_mbist_enable();
@@ -147,6 +148,164 @@
     if (late > 0)
       fail($sformatf("%0d banks went over %0d cycles without REFPB across core resets every %0d cycles, pc %0d bank %0d %0d",
                      late, mcp_device_model::REFRESH_LIMIT, PERIOD, worst_pc, worst_bank, worst));
+  endtask
+
+  // refresh across one-cycle link drops
+
+  // a REFPB still on the link when the drop is sampled never reaches the device
+  function automatic longint wait_across_drop(int g, int b, longint low_cycle, longint rise_cycle);
+    longint arrived;
+    longint resumed;
+    arrived = mcp_device_model::NEVER;
+    resumed = mcp_device_model::NEVER;
+    foreach (device.refpb_log_cycle[g][i])
+      if (device.refpb_log_bank[g][i] == b) begin
+        if (device.refpb_log_cycle[g][i] < low_cycle - device.link_latency[g / 2])
+          arrived = device.refpb_log_cycle[g][i];
+        else if (device.refpb_log_cycle[g][i] > rise_cycle && resumed == mcp_device_model::NEVER)
+          resumed = device.refpb_log_cycle[g][i];
+      end
+    if (arrived == mcp_device_model::NEVER)
+      return 0;
+    if (resumed == mcp_device_model::NEVER)
+      resumed = cycle;
+    return resumed - arrived;
+  endfunction
+
+  // d2d_link_up is sampled low at the one edge that ends cycle low_cycle, on the given phase a few cycles behind
+  // the numbered REFPB of pc g from now. The task returns once every pseudo-channel has sent its first round.
+  task automatic link_blip(int g, int refreshes, int target_phase, output longint refpb, output longint low_cycle,
+                           output int lost_bank);
+    int     count;
+    int     first[8];
+    int     left;
+
+    count = device.refpb_count[g];
+    while (device.refpb_count[g] < count + refreshes)
+      cycles(1);
+    refpb = device.refpb_cycle[g];
+    lost_bank = device.refpb_bank[g];
+    low_cycle = refpb + 2;
+    while (device.phase(low_cycle) != target_phase)
+      low_cycle++;
+    while (cycle < low_cycle)
+      cycles(1);
+    drop_link(1);
+    wait_startup(low_cycle + 1);
+
+    for (int p = 0; p < 8; p++)
+      first[p] = device.refpb_log_cycle[p].size();
+    left = 1;
+    while (left > 0 && cycle < low_cycle + 64 * mcp_device_model::T_REFIPB) begin
+      cycles(1);
+      left = 0;
+      for (int p = 0; p < 8; p++)
+        if (mcp_device_model::pc_used(p) && device.refpb_log_cycle[p].size() < first[p] + 64)
+          left++;
+    end
+    if (left > 0)
+      fail($sformatf("%0d pseudo-channels short of a whole round %0d cycles after the drop in cycle %0d", left,
+                     cycle - low_cycle, low_cycle));
+  endtask
+
+  task automatic run_refresh_link_blip();
+    localparam int DROPS = 8;
+    localparam int STEADY = 64 * mcp_device_model::T_REFIPB * 3 / 2 + 400;
+    longint settled;
+
+    fill_pool(64);
+    gen_rate = 400;
+    gen_pool_percent = 20;
+    gen_ids = 32;
+    gen_cap = 4;
+    gen_on = 1;
+
+    // a whole round at tREFIpb since the last rise or core reset, so that every bank was last refreshed at the
+    // steady rate
+    settled = device.phase_origin > reset_cycle ? device.phase_origin : reset_cycle;
+    while (cycle < settled + STEADY)
+      cycles(1);
+
+    // one drop on each phase, each a few cycles behind a REFPB of the next pseudo-channel in turn
+    for (int k = 0; k < DROPS; k++) begin
+      int     g;
+      int     lost_bank;
+      int     phase;
+      longint refpb;
+      longint low_cycle;
+      longint worst;
+      int     worst_pc;
+      int     worst_bank;
+
+      g = mcp_ref_model::PCS_PER_CHANNEL == 2 ? k : 2 * (k % 4);
+      phase = (3 * k + 1) % 8;
+      link_blip(g, k + 1, phase, refpb, low_cycle, lost_bank);
+
+      worst = 0;
+      worst_pc = 0;
+      worst_bank = 0;
+      for (int p = 0; p < 8; p++) begin
+        int     start;
+        int     out_of_order;
+        longint earliest;
+        longint behind;
+        longint round_first;
+
+        if (!mcp_device_model::pc_used(p))
+          continue;
+        start = 0;
+        while (start < device.refpb_log_cycle[p].size() && device.refpb_log_cycle[p][start] <= low_cycle + 1)
+          start++;
+        if (start + 64 > device.refpb_log_cycle[p].size())
+          continue;
+
+        // banks in order from 0, one every tREFIpb / 2. A REFPB can be late for its tick but never early, so the
+        // earliest of them sets the ticks.
+        round_first = device.refpb_log_cycle[p][start];
+        out_of_order = 0;
+        earliest = mcp_device_model::FOREVER;
+        for (int n = 0; n < 64; n++) begin
+          if (device.refpb_log_bank[p][start + n] != n)
+            out_of_order++;
+          if (device.refpb_log_cycle[p][start + n] - n * (mcp_device_model::T_REFIPB / 2) < earliest)
+            earliest = device.refpb_log_cycle[p][start + n] - n * (mcp_device_model::T_REFIPB / 2);
+        end
+        behind = 0;
+        for (int n = 0; n < 64; n++)
+          if (device.refpb_log_cycle[p][start + n] - n * (mcp_device_model::T_REFIPB / 2) - earliest > behind)
+            behind = device.refpb_log_cycle[p][start + n] - n * (mcp_device_model::T_REFIPB / 2) - earliest;
+        if (device.refpb_log_bank[p][start] != 0)
+          fail($sformatf("pc %0d: first REFPB after the one-cycle drop in cycle %0d (phase %0d) is for bank %0d, not bank 0",
+                         p, low_cycle, phase, device.refpb_log_bank[p][start]));
+        else if (out_of_order > 0)
+          fail($sformatf("pc %0d: %0d of the 64 REFPB after the one-cycle drop in cycle %0d out of order", p,
+                         out_of_order, low_cycle));
+        else if (behind > mcp_device_model::T_REFIPB)
+          fail($sformatf("pc %0d: a REFPB of the first round after the one-cycle drop in cycle %0d (phase %0d) came %0d cycles behind one per %0d cycles",
+                         p, low_cycle, phase, behind, mcp_device_model::T_REFIPB / 2));
+
+        for (int b = 0; b < 64; b++) begin
+          longint waited;
+          waited = wait_across_drop(p, b, low_cycle, low_cycle + 1);
+          if (waited > worst) begin
+            worst = waited;
+            worst_pc = p;
+            worst_bank = b;
+          end
+        end
+        if (p == g)
+          $display("drop %0d: pc %0d REFPB of bank %0d in cycle %0d, d2d_link_up low at the edge ending cycle %0d (phase %0d), round from bank %0d in cycle %0d, up to %0d cycles behind its ticks",
+                   k, g, lost_bank, refpb, low_cycle, phase, device.refpb_log_bank[p][start], round_first, behind);
+      end
+
+      $display("drop %0d: longest wait for REFPB across it %0d cycles at pc %0d bank %0d, limit %0d", k, worst,
+               worst_pc, worst_bank, mcp_device_model::REFRESH_LIMIT);
+      if (worst > mcp_device_model::REFRESH_LIMIT)
+        fail($sformatf("pc %0d bank %0d went %0d cycles without REFPB across the one-cycle drop in cycle %0d", worst_pc,
+                       worst_bank, worst, low_cycle));
+    end
+    gen_on = 0;
+    drain(4000);
   endtask
 
   // mbist status
