@@ -95,7 +95,7 @@
     "+test=linkdrop,link_cut,link_short,link_ready,link_late_request",
     "+test=core_reset,refresh_resets,refresh_link_blip",
     "+test=ring_reset,ring_release",
-    "+test=mbist,mbist_reset",
+    "+test=mbist,mbist_reset,mbist_core_reset",
    "+test=shift",
    "+test=settings",
    "+test=starve"

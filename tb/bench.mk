@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_PERIOD_NS ?= 0.851
 BENCH_RUNS ?= workload latency order backpressure errors linkdrop core_reset ring_reset mbist shift settings starve \
-	ring_release refresh_resets refresh_link_blip mbist_reset mbist_restart mbist_enable \
+	ring_release refresh_resets refresh_link_blip mbist_reset mbist_core_reset mbist_restart mbist_enable \
 	link_cut link_short link_ready link_late_request aged_write throughput
 
 BENCH_RTL := rtl/mcp_pkg.sv $(filter-out rtl/mcp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.v)) \
@@ -48,7 +48,7 @@ bench: $(BENCH_DIR)/verilated/mcp_tb
 
 # one pseudo-channel per channel, with the runs that do not aim commands at a pseudo-channel through the address
 BENCH_PCS1_DIR ?= $(BUILD)/bench-pcs1
-BENCH_PCS1_RUNS ?= line_map throughput workload refresh_link_blip
+BENCH_PCS1_RUNS ?= line_map throughput workload refresh_link_blip mbist_core_reset
 
 $(BENCH_PCS1_DIR)/verilated/mcp_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_INCLUDES) tb/bench.mk
 	$(call bench_build,$(BENCH_PCS1_DIR),+define+MCP_PCS_PER_CHANNEL=1)

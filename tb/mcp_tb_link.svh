@@ -41,6 +41,7 @@
           "line_map": total += 20;
           "ring_release", "refresh_resets", "mbist_reset", "mbist_restart", "mbist_enable": total += 50;
           "refresh_link_blip": total += 40;
+          "mbist_core_reset": total += 50;
           default: ;
         endcase
       end

@@ -4,6 +4,7 @@
       "refresh_resets": run_refresh_resets();
       "refresh_link_blip": run_refresh_link_blip();
       "mbist_reset": run_mbist_reset();
+      "mbist_core_reset": run_mbist_core_reset();
       "mbist_restart": run_mbist_restart();
       "mbist_enable": run_mbist_enable();
       default: fail($sformatf("unknown run %s", name));
@@ -362,6 +363,49 @@
       ring_expect(stations[i], 8'h04, 16'h0000);
     foreach (stations[i])
       ring_write(stations[i], 8'h03, 16'h0000);
+  endtask
+
+  // MBIST_CTRL left at 1 through a core reset with mbist_en high. The top's run ends some 13,800 cycles after an
+  // unasked start, so the stations are watched for longer than that.
+  task automatic run_mbist_core_reset();
+    localparam int QUIET = 15000;
+    bit [2:0] stations[$];
+    bit       shown[5];
+    longint   reset_end;
+    int       polls;
+
+    @(negedge clk);
+    d2d_link_up = 0;
+    cycles(50);
+    mbist_en = 1;
+    ring_cycles(4);
+    stations = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd4};
+    mbist_run(stations, 40);
+
+    core_reset(4);
+    reset_end = cycle;
+    shown = '{default: 0};
+    polls = 0;
+    while (cycle < reset_end + QUIET) begin
+      foreach (stations[i]) begin
+        bit [15:0] value;
+        ring_access(mcp_ring_driver::OP_READ, stations[i], 8'h04, 16'h0, value);
+        if (value != 16'h0000 && !shown[stations[i]]) begin
+          shown[stations[i]] = 1;
+          fail($sformatf("station %0d MBIST_STATUS %h %0d cycles after a core reset with mbist_en high and no new start, expected 0000",
+                         stations[i], value, cycle - reset_end));
+        end
+      end
+      polls++;
+    end
+    $display("MBIST_STATUS of every station read %0d times in the %0d cycles after the core reset, %0d stations left 0000",
+             polls, cycle - reset_end, shown.sum() with (int'(item)));
+
+    // a start after the reset still runs
+    mbist_run(stations, 40);
+    foreach (stations[i])
+      ring_write(stations[i], 8'h03, 16'h0000);
+    mbist_en = 0;
   endtask
 
   localparam int TOP_MBIST_CYCLES = 12804;
