@@ -445,3 +445,11 @@ proc route_again {report rounds} {
   }
   puts "route_again: [violation_count $report] violations left"
 }
+
+# a level may cap the length of an unbuffered wire, which repair then splits
+proc wire_length_limit {} {
+  if {[info exists ::max_wire_length]} {
+    return [list -max_wire_length $::max_wire_length]
+  }
+  return {}
+}

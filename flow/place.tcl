@@ -41,7 +41,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_enable -buffer_name scan
 # repair
 # A second timing repair after legalization takes back what the moves to legal sites cost.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_length_limit]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement

@@ -9,7 +9,7 @@ global_route -verbose
 estimate_parasitics -global_routing
 report_stage 4_global_route [utilization_region]
 global_route -start_incremental
-repair_design
+repair_design {*}[wire_length_limit]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin {*}[tool_options repair_hold]
 detailed_placement

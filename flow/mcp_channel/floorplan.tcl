@@ -112,8 +112,8 @@ place_row $south south
 
 # pin edge clearance
 # The placer packed cells up to the memories' pin edges, and after repair on a routed netlist the router
-# left shorts there. A soft blockage keeps placed cells back from each pin edge, while repair buffers may
-# still stand in it.
+# left shorts there. The blockage is hard, since the legalizer ignores a soft one, and repair buffers and
+# moved gates filled the slot memory's band until its pins could no longer be reached.
 foreach inst [macro_insts] {
   set box [$inst getBBox]
   set xs {}
@@ -127,11 +127,10 @@ foreach inst [macro_insts] {
   }
   set width [expr {round($pin_edge_clearance * $dbu)}]
   if {[tcl::mathop::+ {*}$xs] / [llength $xs] > ([$box xMin] + [$box xMax]) / 2} {
-    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
   } else {
-    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
   }
-  $blockage setSoft
 }
 
 # chain pins

@@ -43,6 +43,7 @@ set register_file_m6_pitch 2.16
 
 # placement
 set place_density 0.70
+set max_wire_length 100
 set setup_margin 20
 set min_routing_layer M2
 set max_routing_layer M6
