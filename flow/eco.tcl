@@ -178,6 +178,67 @@ proc mend_windows {ports setup_margin hold_margin rounds {clock_room 0}} {
   }
 }
 
+# Ends other than the windows that the routed layout leaves short of setup. A register takes a later clock
+# where its hold in every mode and the paths it launches leave the room, and its scan input is padded where
+# the later clock leaves that short of the room. An output port's buffer takes the next drive strength of
+# its own threshold voltage.
+proc hold_room {pins} {
+  set worst 1e9
+  foreach mode {func shift mbist} {
+    set_mode $mode
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  set_mode func
+  return $worst
+}
+
+proc mend_setup_ends {margin hold_room_min launch_room_min sizes} {
+  set delayed 0
+  set upsized 0
+  set left 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path_end endpoint]
+    set name [get_full_name $end]
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+      set driver [get_cells -quiet -of_objects [get_nets -of_objects $port]]
+      set cell [lsearch -inline -exact [lmap cell [port_buffers] {get_full_name $cell}] [get_full_name $driver]]
+      if {$cell ne "" && [dict exists $sizes [get_property [get_cells $cell] ref_name]]} {
+        set cell [get_cells $cell]
+        unset_dont_touch $cell
+        replace_cell $cell [dict get $sizes [get_property $cell ref_name]]
+        set_dont_touch $cell
+        incr upsized
+        continue
+      }
+    } else {
+      set cell [get_cells -of_objects $end]
+      if {[string match *DFF* [get_property $cell ref_name]] || [string match SDF* [get_property $cell ref_name]]} {
+        set scan_in [get_pins -quiet [get_full_name $cell]/SI]
+        set hold [hold_room [get_pins -of_objects $cell -filter "direction == input && name != SI && name != CLK"]]
+        set launch [launch_slack $end]
+        if {$hold > $hold_room_min && $launch > $launch_room_min} {
+          delay_clock $end
+          if {$scan_in ne "" && [hold_room $scan_in] < $hold_room_min} {
+            pad_hold $scan_in BUFx2_ASAP7_75t_SL
+          }
+          incr delayed
+          continue
+        }
+        puts [format "setup ends: %s left at %.1f ps, hold room %.1f ps, launch slack %.1f ps" $name \
+          [get_property $path_end slack] $hold $launch]
+      }
+    }
+    incr left
+  }
+  puts "setup ends: $delayed registers clocked later, $upsized port buffers upsized, $left left as they are"
+}
+
 # every end of an input's buffer tree, with the buffers that only that end uses
 proc window_ends {port} {
   set ends {}
@@ -491,6 +552,9 @@ if {[info exists routed_mend_rounds]} {
     mend_hold 0 $routed_hold_margin BUFx2_ASAP7_75t_SL
     tune_windows $window_ports $routed_setup_margin $routed_hold_margin
     unset_dont_use $other_buffers
+    if {[info exists routed_clock_room]} {
+      mend_setup_ends $eco_setup_margin {*}$routed_clock_room $port_buffer_upsize
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $drc_report {*}[tool_options detailed_route]

@@ -95,6 +95,12 @@ set eco_setup_margin 5
 set routed_mend_rounds 2
 set routed_setup_margin 7
 set routed_hold_margin 4
+# With the partition's response ports about 130 ps later in its R28 views, four response line registers of
+# the west chain end missed setup by up to 10.8 ps after the ECO, and three d2d_tx_flit ports by up to
+# 2.4 ps. Registers short of setup on the routed layout take a later clock where their hold in every mode
+# keeps more than the clock buffer's delay at FF and the margin (about 12 ps), and the paths they launch
+# 30 ps, and output port buffers the next size.
+set routed_clock_room {12 30}
 # The last buffers of some chains stand far from their west-edge scan_out pins, and sign-off read up to
 # 325.8 ps of slew at two of them against 320 ps (R19), where the flow's own extraction read less. Port
 # buffers over this flow slew are upsized in the ECO stage.
