@@ -98,6 +98,14 @@ r26     mcp_top      sign-off run     +7.1 ps     0           +1.2 ps     -     
 r27     mcp_top      ECO (5_eco)      +7.0 ps     0           +4.0 ps     0            0          68.5%
 r27     mcp_top      sign-off timing  +6.4 ps     0           +1.2 ps     -            -          68.5%
 r27     mcp_top      sign-off run     +6.4 ps     0           +1.2 ps     -            0          68.5%
+r28     mcp_channel  detailed route   not read    not read    not read    not read     42         69.2%
+r28     mcp_channel  ECO (5_eco)      -37.6 ps    -2.42 ns    +11.1 ps    not read     0          70.1%
+r28     mcp_channel  global route     -43.6 ps    -156.4 ps   not timed   not read     -          69.8%
+r28     mcp_channel  ECO (5_eco)      +16.1 ps    0           +10.2 ps    not read     0          69.4%
+r28     mcp_channel  whole sign-off   +21.4 ps    0           +10.0 ps    -            0          69.4%
+r28     mcp_top      ECO (5_eco)      -10.8 ps    -37.9 ps    +3.1 ps     not read     0          68.3%
+r28     mcp_top      ECO (5_eco)      +0.8 ps     0           +3.1 ps     not read     0          68.3%
+r28     mcp_top      sign-off run     -1.8 ps     -1.8 ps     +3.0 ps     -            0          68.3%
 ======  ===========  ===============  ==========  ==========  ==========  ===========  =========  ======
 
 Rows r09 give the figures at global route after repair, since the detailed
@@ -178,3 +186,11 @@ Rows r27 are the top's ECO stage with its clock muxes' select inverters
 given back their INVx2, its sign-off slack and electrical check, and its
 run of every check but the mutants and the four timing audits, which
 passed all 25 that it ran (runs/r27).
+
+Rows r28 are the repaired RTL laid out again: the partition with its soft
+clearance band, which left 42 router violations and was not extracted, with
+a hard band, with a hard band of 2 um (stopped after global route repair),
+and with a hard band and a 100 um cap on unbuffered wires, the layout of
+record; its whole sign-off run; the top's ECO stage before and after the
+later clocks and larger port buffers of its routed mend; and the top's run
+of every check but its four timing audits (runs/r28).

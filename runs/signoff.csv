@@ -17,12 +17,12 @@ mcp_channel,timed_endpoints,126429
 mcp_channel,wire_length_um,1.33563e+06
 mcp_top,bench_issue_latency_cycles,10
 mcp_top,bench_lines_per_kcycle,1003
-mcp_top,cell_area_um2,14508.8
-mcp_top,core_area_um2,194521
-mcp_top,die_area_um2,196984
-mcp_top,hold_slack_ns,0.001178
+mcp_top,cell_area_um2,14406.5
+mcp_top,core_area_um2,194614
+mcp_top,die_area_um2,197078
+mcp_top,hold_slack_ns,0.003028
 mcp_top,period_ns,0.851
-mcp_top,power_mw,375.602
-mcp_top,setup_slack_ns,0.007112
-mcp_top,synth_cells,66023
-mcp_top,wire_length_um,1.39763e+06
+mcp_top,power_mw,373.849
+mcp_top,setup_slack_ns,-0.001761
+mcp_top,synth_cells,66195
+mcp_top,wire_length_um,1.3636e+06
