@@ -133,7 +133,7 @@ SDC's exceptions where R26 had 558, while its three items pass. Which
 endpoints left the count was not traced; the new synthesis and the new
 registers of the refresh timer are the changes behind it.
 A run that renews that figure (``--only exceptions --record``, 3 cores)
-had not ended when the session's work landed.
+had not ended when the session's work landed, and was stopped.
 
 The top's run of every check but its four timing audits (commit 4892821,
 4 cores, 121 minutes, with ``--record``; two earlier starts at 4 and 7
